@@ -1,0 +1,729 @@
+Dordogne-QT interface
+=====================
+
+Dordogne-QT tracks the latest quote of 4,096 option series. This note gives
+everything that is seen at the ports of ``qt_top`` and of its slice partition
+``qt_slice``: signals, message formats, configuration, counters, resets and
+the order of results wherever two requests meet on one resource. The testbench
+and the reference model are written from it.
+
+Conventions
+-----------
+
+* ``clk`` runs at 888.889 ps (1.125 GHz). ``qclk`` runs at 1250 ps (800 MHz) and
+  is asynchronous to ``clk``.
+* A transfer on a valid/ready interface happens on a rising edge at which both
+  valid and ready are high. Valid never waits for ready. Once valid is high, the
+  data stays stable until the transfer.
+* The streams carry 128-bit words, two per beat. Word 0 is ``[127:0]`` and comes
+  first; word 1 is ``[255:128]``. Words are packed without gaps: word 1 is valid
+  only when word 0 is.
+* Cycle numbers count rising edges of ``clk``. Cycle 0 of an entry is the edge at
+  which the beat carrying it is transferred on ``in_``.
+
+Ports of qt_top
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock
+   * - ``qclk``
+     - in
+     - 1
+     -
+     - query clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``qrst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``qclk`` domain, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - beat offered by the sequence arbiter
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - beat accepted; leaves a flop beside its pin
+   * - ``in_data``
+     - in
+     - 256
+     - clk
+     - two words
+   * - ``in_word_valid``
+     - in
+     - 2
+     - clk
+     - bit k: word k carries a word
+   * - ``in_header``
+     - in
+     - 2
+     - clk
+     - bit k: word k is a message header
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - beat offered to the strategy engine
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - beat taken
+   * - ``out_data``
+     - out
+     - 256
+     - clk
+     - two words
+   * - ``out_word_valid``
+     - out
+     - 2
+     - clk
+     - bit k: word k carries a word
+   * - ``out_word_reply``
+     - out
+     - 2
+     - clk
+     - bit k: word k is a counter reply word, not a change record
+   * - ``q_req_valid``
+     - in
+     - 1
+     - qclk
+     - query offered
+   * - ``q_req_ready``
+     - out
+     - 1
+     - qclk
+     - query accepted
+   * - ``q_req_index``
+     - in
+     - 12
+     - qclk
+     - tracked index to read
+   * - ``q_resp_valid``
+     - out
+     - 1
+     - qclk
+     - answer offered
+   * - ``q_resp_ready``
+     - in
+     - 1
+     - qclk
+     - answer taken
+   * - ``q_resp_index``
+     - out
+     - 12
+     - qclk
+     - index that the answer belongs to
+   * - ``q_resp_data``
+     - out
+     - 128
+     - qclk
+     - state word of that index
+   * - ``scan_en``
+     - in
+     - 1
+     - clk, qclk
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 12
+     - clk, qclk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - clk, qclk
+     - scan chain outputs
+
+Scan chains 0 to 7 belong to the slices (chains 2s and 2s+1 to ``u_slice<s>``),
+chains 8 to 10 to the top's ``clk`` registers and chain 11 to its ``qclk``
+registers. In the RTL the scan outputs are driven low. The chains are stitched
+after placement.
+
+Ports of qt_slice
+-----------------
+
+All slice ports are on ``clk``. The top drives every slice input from a
+register and registers every slice output, so a slice port has a whole cycle on
+one side of the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``reset``
+     - in
+     - 1
+     - synchronous reset, active high, from a top register
+   * - ``lane_valid``
+     - in
+     - 2
+     - bit k: lane k carries an operation this cycle
+   * - ``lane_bind``
+     - in
+     - 2
+     - bit k: lane k carries a bind, else an update
+   * - ``lane_index``
+     - in
+     - 2 x 10
+     - slice-local index ``[9:0]`` of lane k in bits ``[10k+9:10k]``
+   * - ``lane_stamp``
+     - in
+     - 2 x 16
+     - header stamp of lane k
+   * - ``lane_word``
+     - in
+     - 2 x 128
+     - entry word of lane k (for a bind, the series ID in ``[127:96]``, other bits 0)
+   * - ``lane_credit``
+     - out
+     - 2
+     - number of queue entries freed this cycle (0, 1 or 2), as a count
+   * - ``record_valid``
+     - out
+     - 1
+     - a record or reply word is offered
+   * - ``record_reply``
+     - out
+     - 1
+     - the word is a counter reply word
+   * - ``record_data``
+     - out
+     - 128
+     - change record (index bits ``[127:126]`` are 0) or reply word (source bits 0)
+   * - ``record_credit``
+     - in
+     - 1
+     - the egress freed one slot of this slice's record buffer
+   * - ``query_valid``
+     - in
+     - 1
+     - query request
+   * - ``query_index``
+     - in
+     - 10
+     - slice-local index to read
+   * - ``answer_valid``
+     - out
+     - 1
+     - query answer, never held back
+   * - ``answer_index``
+     - out
+     - 10
+     - slice-local index of the answer
+   * - ``answer_data``
+     - out
+     - 128
+     - state word read
+   * - ``snapshot``
+     - in
+     - 1
+     - take a counter snapshot and send the two reply words
+   * - ``snapshot_tag``
+     - in
+     - 16
+     - tag copied into the reply words
+   * - ``idle``
+     - out
+     - 1
+     - no update or bind is in the queue, the read-modify-write pipeline or the
+       record buffer
+   * - ``init_done``
+     - out
+     - 1
+     - the state sweep after ``reset`` has finished
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - scan chain outputs (driven low in the RTL)
+
+Slice flow control:
+
+* ``lane_valid`` is sent only against credit. The top keeps one counter for each
+  slice, loaded with ``SLICE_QUEUE_DEPTH`` at reset, decremented for each
+  operation sent and incremented by ``lane_credit``. The slice never drops an
+  operation that it receives.
+* ``record_valid`` is sent only against credit. The slice keeps a counter loaded
+  with ``RECORD_SLOTS`` (6) at reset, decremented for each word sent and
+  incremented by ``record_credit``.
+* The top sends a slice at most four queries that are not yet answered, and has
+  room for every answer, so ``answer_valid`` has no ready.
+* Lane 0 carries the older operation. When both lanes are valid the slice
+  enqueues lane 0 first.
+
+Stream messages
+---------------
+
+Every message starts with a header word (``in_header`` set for that word). Bits
+``[127:124]`` of a header give its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - message
+     - words
+   * - 1
+     - mass quote
+     - header, then 1 to 32 entry words
+   * - 2
+     - map write
+     - header only
+   * - 3
+     - bind
+     - header only
+   * - 4
+     - counter read
+     - header only
+
+Mass quote header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:124]``
+     - type, 1
+   * - ``[123:118]``
+     - entry count n, 1 to 32
+   * - ``[117:16]``
+     - ignored
+   * - ``[15:0]``
+     - stamp, copied into every change record of the quote
+
+Entry word, which is also the state word of a series and the query answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:96]``
+     - series ID
+   * - ``[95:64]``
+     - bid price
+   * - ``[63:32]``
+     - ask price
+   * - ``[31:16]``
+     - bid size
+   * - ``[15:0]``
+     - ask size
+
+Map write header. It writes one bucket word of one map bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:124]``
+     - type, 2
+   * - ``[123:54]``
+     - ignored
+   * - ``[53:52]``
+     - bank
+   * - ``[50:40]``
+     - row
+   * - ``[38:0]``
+     - bucket word
+   * - other bits
+     - ignored
+
+Bind header. It sets the state word of one index to ``{series ID, 0, 0, 0, 0}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:124]``
+     - type, 3
+   * - ``[43:32]``
+     - index
+   * - ``[31:0]``
+     - series ID
+   * - other bits
+     - ignored
+
+Counter read header. It makes the block send ten reply words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:124]``
+     - type, 4
+   * - ``[15:0]``
+     - tag, copied into every reply word
+   * - other bits
+     - ignored
+
+Framing
+~~~~~~~
+
+The framer reads words in stream order (word 0 of a beat before word 1,
+skipping words whose ``in_word_valid`` bit is 0).
+
+* Where a header is expected, a word without the header flag is dropped and
+  counts one framing error.
+* A header of an unknown type (0, or 5 to 15), or a mass quote header with an
+  entry count of 0 or over 32, is dropped and counts one framing error.
+* While entries of a quote are expected, a word with the header flag ends the
+  quote early: it counts one framing error and is then read as a header. The
+  entries already received are processed.
+* A quote counts in ``quotes`` when its header is read, and each entry counts in
+  ``entries`` when it is read.
+
+Series map
+----------
+
+Hash
+~~~~
+
+The hash of a series ID ``x`` is one step of a 32-bit xorshift, which is an
+invertible linear map over GF(2):
+
+.. code-block:: text
+
+   h = x ^ (x << 13)      (32 bits kept)
+   h = h ^ (h >> 17)
+   h = h ^ (h << 5)       (32 bits kept)
+
+From ``h``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - primary bank ``p``
+     - ``h[1:0]``
+   * - primary row
+     - ``h[12:2]``
+   * - fingerprint, the same in both buckets
+     - ``h[18:13]``
+   * - secondary bank
+     - ``p ^ 2``
+   * - secondary row
+     - ``h[29:19]``
+
+Bucket word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[38]``
+     - overflow: a series whose primary bucket this is sits in its secondary bucket
+   * - ``[37:19]``
+     - slot 1
+   * - ``[18:0]``
+     - slot 0
+
+A slot is ``{valid[18], fingerprint[17:12], index[11:0]}``.
+
+Lookup
+~~~~~~
+
+* The primary bucket is read. The first valid slot (slot 0 before slot 1) whose
+  fingerprint equals the entry's gives the index.
+* With no such slot and the overflow bit clear, the entry is a map miss: it is
+  dropped and counts in ``map_misses``.
+* With no such slot and the overflow bit set, the entry replays: it counts in
+  ``replays`` and its secondary bucket is read. A matching slot gives the index;
+  otherwise the entry is a map miss. The overflow bit of the secondary bucket is
+  not read.
+* The index selects slice ``index[11:10]``, state bank ``index[1:0]`` and row
+  ``index[9:2]``.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+The host computes the map contents and writes them by map write. The block does
+not check them. The rule, which the reference model's loader implements, is that
+along the probe order of a tracked series (primary slot 0, primary slot 1,
+secondary slot 0, secondary slot 1) its own slot comes first among the valid
+slots that hold its fingerprint. The loader places series in the order given:
+in the primary bucket if a slot is free and no valid slot there holds the same
+fingerprint, else it sets the primary's overflow bit and places the series in
+the secondary bucket under the same condition on both buckets. A series that
+fits neither way is not tracked.
+
+Slice state
+-----------
+
+Each slice holds the state words of indexes ``s*1024`` to ``s*1024+1023``.
+
+* An update reads the state word of its index. If the state's series ID differs
+  from the entry's, the update is dropped and counts in ``alias_drops``.
+  Otherwise the four price and size fields are replaced by the entry's, and the
+  update counts in ``updates``.
+* If any of the four fields changed, a change record is sent and counts in
+  ``records``.
+* A bind replaces the whole state word by ``{series ID, 0, 0, 0, 0}``. It sends
+  no record and counts in no slice counter.
+* Updates and binds of one index take effect in the order in which they were
+  accepted on ``in_``. A later operation sees the result of every earlier one,
+  even while that one is still being written back.
+
+Change record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:116]``
+     - index
+   * - ``[115:112]``
+     - changed: bit 3 bid price, bit 2 ask price, bit 1 bid size, bit 0 ask size
+   * - ``[111:96]``
+     - stamp of the quote
+   * - ``[95:64]``
+     - bid price, new value
+   * - ``[63:32]``
+     - ask price, new value
+   * - ``[31:16]``
+     - bid size, new value
+   * - ``[15:0]``
+     - ask size, new value
+
+Counters and reply words
+------------------------
+
+All counters are 32 bits, count from 0 after ``rst_n`` and wrap. A counter read
+sends ten reply words, with ``out_word_reply`` set: two from the top (source 0)
+and two from each slice s (source 1+s). Reply words may be interleaved with
+change records and with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[127:124]``
+     - source: 0 top, 1 to 4 slice 0 to 3
+   * - ``[123:120]``
+     - word number, 0 or 1
+   * - ``[119:112]``
+     - 0
+   * - ``[111:96]``
+     - tag of the counter read
+   * - ``[95:64]``
+     - counter A
+   * - ``[63:32]``
+     - counter B
+   * - ``[31:0]``
+     - counter C
+
+.. list-table::
+   :header-rows: 1
+
+   * - source, word
+     - counter A
+     - counter B
+     - counter C
+   * - top, 0
+     - ``entries``
+     - ``quotes``
+     - ``map_misses``
+   * - top, 1
+     - ``replays``
+     - ``framing_errors``
+     - ``config_ops``
+   * - slice, 0
+     - ``updates``
+     - ``records``
+     - ``alias_drops``
+   * - slice, 1
+     - ``queries``
+     - 0
+     - 0
+
+``config_ops`` counts map writes, binds and counter reads; the counter read
+that reads it is included. ``queries`` counts the queries that the slice has
+answered.
+
+Order of results
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two entries of one series in one beat or pair
+     - applied in stream order; they share a map bank, so they are never
+       issued to the map together
+   * - two updates of one index in a slice
+     - applied in stream order; the later one sees the earlier one's fields by
+       forwarding, and its change bits compare against them
+   * - change records of different series
+     - order free
+   * - change records of one series
+     - in stream order
+   * - map write or bind against entries
+     - a configuration message takes effect after every entry before it in the
+       stream has finished its lookup, including a replay, and before any entry
+       after it is looked up. A bind reaches its slice behind every earlier
+       update of that index and ahead of every later one
+   * - counter read against entries
+     - the reply counts exactly the messages and entries before it in the stream.
+       ``queries`` is the count at the moment that the slice takes its snapshot
+   * - query against an update of the same index
+     - the answer is one whole state word, either from before or from after any
+       update that is in flight in the slice; never a mix
+   * - query against a bind of the same index
+     - as for an update
+   * - queries to one slice
+     - answered in the order accepted
+   * - queries to different slices
+     - order free; ``q_resp_index`` tells the answers apart
+   * - two lookups on one map bank in a cycle
+     - never issued; the second waits
+   * - query read and write-back on one state bank
+     - the write-back goes first; the query reads in a later cycle
+
+Latency and throughput
+----------------------
+
+* Entry to change record, with no contention and ``out_ready`` high: 12 cycles
+  for an entry that finds its index in the primary bucket and 15 for one that
+  replays. The requirement is at most 17. The bench measures it as the number of
+  ``clk`` edges from the transfer of the entry's beat on ``in_`` to the transfer
+  of its record on ``out_``.
+* Peak rate: two updates a cycle. The sustained workload must measure at least
+  1.5 updates a cycle.
+
+Stage plan (cycle at whose end the entry is registered):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+   * - 0
+     - ingress boundary registers
+   * - 1
+     - framed and hashed, in the issue window
+   * - 2
+     - picked, map address registers
+   * - 3
+     - map bank read
+   * - 4
+     - fingerprint compare; crossbar launch registers
+   * - 5
+     - crossbar transit register in the band
+   * - 6
+     - slice queue
+   * - 7
+     - slice pick, state address registers
+   * - 8
+     - state bank read
+   * - 9
+     - merge, write-back and record registers
+   * - 10
+     - record transit register in the band
+   * - 11
+     - egress output buffer
+   * - 12
+     - transferred on ``out_``
+
+A replay is registered at the end of cycle 4, picked in cycle 5, read in 6 and
+compared in 7, three cycles after the primary path.
+
+Resets
+------
+
+Both resets are asynchronous inputs, synchronized in their own domain, and act
+synchronously. Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+     - minimum length
+   * - ``rst_n`` low
+     - the query side closes (``q_req_ready`` and ``q_resp_valid`` low), then
+       the whole ``clk`` domain, both halves of both query FIFOs and the
+       ``qclk`` boundary registers are reset. Counters return to 0. After
+       ``rst_n`` rises, the map and the slice state are cleared by a sweep of
+       2,048 cycles, during which ``in_ready`` and ``q_req_ready`` stay low.
+       Every query and every entry in flight is dropped.
+     - 4 ``clk`` cycles
+   * - ``qrst_n`` low
+     - ``q_req_ready`` and ``q_resp_valid`` fall at once. Both halves of both
+       query FIFOs are cleared, and every query accepted before the reset is
+       dropped, including one still in a slice. The ``clk`` domain otherwise
+       runs on: entries, records, map and state are untouched.
+     - 4 ``qclk`` cycles
+
+The query FIFOs leave and enter reset by a handshake between the two domains.
+
+* Each side has a stop level, sent to the other through a two-register
+  synchronizer. A side raises its stop when its own reset is seen, or when it
+  sees the other side's stop. While its stop is high it closes its ports, does
+  not use the other side's pointer, and drops the query answers that arrive from
+  the slices.
+* A side clears its FIFO halves only when it sees the other side's stop, so
+  neither pointer jumps while the other side reads it. The ``clk`` domain's
+  reset from ``rst_n`` is applied at that same point, so no port accepts a
+  transfer while the logic behind it is in reset.
+* A side then raises a cleared level. It lowers its stop when its own reset has
+  ended, it sees the other side's cleared level, and, on the ``clk`` side, the
+  sweep has ended and no query is left in a slice. It returns to normal work
+  when it sees the other side's stop low.
+* A reset request is held by the controller until the handshake has finished,
+  so a reset of the minimum length has the whole effect. The minimum lengths
+  above cover the two-register reset synchronizers with one cycle of margin.
+* From ``rst_n`` falling to ``in_ready`` low takes at most 16 ``clk`` cycles.
+  From ``qrst_n`` falling to ``q_req_ready`` low takes at most 3 ``qclk``
+  cycles. The first query after either reset is accepted once
+  ``q_req_ready`` rises, and the first entry once ``in_ready`` rises.
+
+Scan and clock gating
+---------------------
+
+In shift mode (``scan_en`` high) both clocks run at 10 ns and the chains shift.
+Clock gates are ICG cells behind ``qt_clock_gate``, with their test enable on
+``scan_en``. Each domain's synchronized reset is ORed into the enable of every
+clock gate of that domain, so gated registers see the reset.
