@@ -691,7 +691,8 @@ synchronously. Both clocks must run while either reset is low.
        Every query and every entry in flight is dropped.
      - 4 ``clk`` cycles
    * - ``qrst_n`` low
-     - ``q_req_ready`` and ``q_resp_valid`` fall at once. Both halves of both
+     - ``q_req_ready`` and ``q_resp_valid`` fall within 3 ``qclk`` cycles. Both
+       halves of both
        query FIFOs are cleared, and every query accepted before the reset is
        dropped, including one still in a slice. The ``clk`` domain otherwise
        runs on: entries, records, map and state are untouched.

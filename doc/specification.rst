@@ -1,0 +1,535 @@
+Dordogne-QT specification
+=========================
+
+Dordogne-QT keeps the latest quote of 4,096 option series for one group of
+feed lines. Mass quotes arrive from the sequence arbiter on a 256-bit stream.
+Each entry is looked up in a hashed series map at the top level, passed through
+a crossbar to one of four identical slices and merged into a 128-bit state
+word. When the merge changes a price or a size, the slice sends a change
+record, and the egress merge passes it on to the strategy engine. A second
+clock domain answers state queries.
+
+The block is closed in ASAP7 for ``clk`` at 1.125 GHz at the slow corner
+(SS, 0.63 V, 100 C). It is built as the top level ``qt_top`` with four hardened
+``qt_slice`` partitions (``u_slice0`` to ``u_slice3``), 20 SRAM macros and
+about 109,000 placed cells. Ports, message formats, counters, resets and the
+order of results are given in the interface specification (Dordogne-QT
+interface). This note covers how the block is built.
+
+Figures marked *estimate* rest on planning or on the kit's SRAM models, which
+are characterized at the typical corner only. They will be replaced by figures
+from synthesis and layout as those runs are made.
+
+Data flow
+---------
+
+Data moves west to east in the ``clk`` domain. In one cycle the block can take
+a beat of two words, look up two entries, move two operations into the slices
+and send a beat of two records.
+
+Stage plan (cycles count from the edge at which an entry's beat is
+transferred on ``in_``, and the registers of a stage load at the end of its
+cycle):
+
+===== ======================== ==============================================
+cycle unit                     registered at the end of the cycle
+===== ======================== ==============================================
+0     ``qt_ingress``           boundary registers beside the west pins
+1     ``qt_ingress``,          framed entry and its hash, in the issue window
+      ``qt_hash``
+2     ``qt_expander``          pair pick, map address registers
+3     ``qt_map``               address reaches the bank and is captured
+4     ``qt_map``, ``qt_xbar``  fingerprint compare, crossbar launch registers
+5     ``qt_xbar``              transit register in the band
+6     ``qt_slice_queue``       slice queue entry
+7     ``qt_slice_pick``        pick, state address registers
+8     ``qt_state_ram``         state bank captures the address
+9     ``qt_slice_rmw``         merge, write-back and record registers
+10    ``qt_egress``            record transit register in the band
+11    ``qt_egress``            output buffer at the east pins
+12                             record transferred on ``out_``
+===== ======================== ==============================================
+
+A register-to-register cycle leaves about 760 ps for logic and wire, after
+26.7 ps of setup uncertainty, about 80 ps of clock-to-output and 25 ps of setup
+of an SDFH register. That is 12 to 14 LVT gate levels with their wires. A cycle
+that starts at an SRAM output leaves about 600 ps (*estimate*), because we
+take the model's 218 ps clock-to-output plus a 10% derate for the slow corner.
+Cycles 4 and 9 start at an SRAM output, so they hold only the compare and
+select that must follow the read.
+
+Ingress
+~~~~~~~
+
+``qt_ingress`` registers the ``in_`` inputs beside their pins and drives
+``in_ready`` from a register beside its pin, so no map or window condition
+reaches the pin in the same cycle. A two-beat skid buffer takes the beats that
+the arbiter can still send after ``in_ready`` falls. The framer reads up to two
+words a cycle in stream order, applies the framing rules of the interface and
+hands entries and configuration messages to the issue window.
+
+Hash
+~~~~
+
+``qt_hash`` computes the xorshift hash of an entry as it enters the issue
+window. A hash bit is the XOR of at most seven ID bits, three XOR levels.
+Hashing at entry gives the expander the primary bank of all four window entries
+in cycle 2.
+
+Expander
+~~~~~~~~
+
+``qt_expander`` captures the quote header and stamps its entries, decodes
+configuration messages and picks up to two entries a cycle from the oldest four
+in the issue window. The two picked entries must have different primary banks,
+and the older goes on lane 0. A replay registered in the previous cycle takes
+one of the two slots and its bank first, and then at most one new entry is
+picked on another bank.
+
+Map lookup
+~~~~~~~~~~
+
+``qt_map`` holds the four 2048x39 banks (``qt_map_ram``), the fingerprint
+compare and the map write path. A read returns one bucket, and the compare
+gives the index from the first valid slot that holds the entry's fingerprint.
+A miss with the overflow bit clear drops the entry. A miss with the overflow
+bit set is registered as a replay for the expander in the next cycle. No SRAM
+output reaches another SRAM address or the expander in the same cycle.
+
+Crossbar
+~~~~~~~~
+
+``qt_xbar`` launches the two lanes from the logic column between the map banks
+to a transit register in each band and from there to the slices. It keeps a
+credit counter for each slice, loaded with ``SLICE_QUEUE_DEPTH``. A pair moves
+as a unit, and a missing credit for either entry holds both lanes and the
+entries behind them.
+
+Egress
+~~~~~~
+
+``qt_egress`` registers the four record streams in the bands, holds
+``RECORD_SLOTS`` (6) words for each slice and merges them with the top reply
+words into beats of two words. Six slots cover the credit round trip, so a
+single slice can send a word in each cycle. The beats enter a two-entry output
+buffer beside the east pins. ``out_ready`` drives only the load and select of
+that buffer, and the merge sees a registered count of free entries.
+
+Query path
+~~~~~~~~~~
+
+``qt_query`` holds the ``qclk`` boundary registers, a request FIFO from
+``qclk`` to ``clk`` and a response FIFO back, both Gray-pointer FIFOs
+(``qt_async_fifo``). On the ``clk`` side it routes a request to slice
+``index[11:10]`` and keeps at most four queries outstanding in each slice. An
+answer is taken only into a place reserved when its query was sent, so
+``answer_valid`` needs no ready. The boundary registers sit at mid-height in
+the east region, within reach of the south pins of revision B and the north
+pins of revision C.
+
+Counters and wrappers
+~~~~~~~~~~~~~~~~~~~~~
+
+``qt_counters`` holds the six top counters and builds the two top reply words.
+``qt_sync``, ``qt_reset_sync``, ``qt_clock_gate`` and ``qt_async_fifo`` wrap
+the synchronizers, reset synchronizers, ICG cells and the FIFO crossing, so
+kit cells appear in the RTL only inside these wrappers and the SRAM wrappers.
+
+Order and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Per-series order is kept by these rules:
+
+* The older entry of a pair goes on lane 0, and a replay is always the older.
+* A pair moves through the crossbar as a unit.
+* A slice enqueues lane 0 before lane 1 and picks oldest first within a state
+  bank.
+* Two entries of one series share their map bank, so they are not issued
+  together, and they replay in issue order.
+
+A series always takes the same map bank, slice and state bank, so its records
+leave in stream order.
+
+Map writes, binds and counter reads are barriers. When one reaches the head of
+the window, no newer entry is picked until all older lookups, replays included,
+have finished. A map write then takes its bank for one cycle. A bind is sent on
+a crossbar lane as an operation with ``lane_bind`` set, so it reaches its slice
+queue behind the older updates and ahead of the newer ones. A counter read also
+waits until the crossbar is empty and all four slices report ``idle``, then
+raises ``snapshot`` in all of them.
+
+Series map and hash
+-------------------
+
+A map bank holds 2,048 buckets of two slots. The hash is one step of a 32-bit
+xorshift, an invertible linear map over GF(2), so two different series IDs
+cannot have the same hash. A bucket is chosen by the low hash bits, and the
+6-bit fingerprint tells apart the series that share a bucket. The secondary
+bucket lies in the other bank pair (bank XOR 2), so the two buckets of a series
+are always in different banks. The field positions are given in the interface
+specification.
+
+The fingerprint is not the whole ID, so the state word keeps the full 32-bit
+series ID and the slice drops an update whose ID differs (``alias_drops``).
+This covers untracked IDs that hit a slot by fingerprint, and a map that the
+host has loaded wrongly.
+
+The host computes the placement and writes raw bucket words. At 4,096 series
+the map holds 8,192 buckets, so a primary bucket receives 0.5 series on
+average, and its two slots overflow when it draws three or more. With a Poisson
+count N of mean 0.5, the share of series pushed to their secondary bucket is
+E[max(N-2, 0)] / 0.5, about 3%. A series fits neither bucket when its secondary
+is also full or holds its fingerprint. For random IDs that is about half a
+percent of series, so the workload draws its 4,096 series among those that
+place.
+
+After ``rst_n`` the map banks and the state banks are cleared by a sweep of
+2,048 cycles (one for each map row). The sweep holds all state banks while it
+runs, and neither memory is reset in any other way.
+
+Slice
+-----
+
+``qt_slice`` keeps 1,024 state words in four 256x128 banks (``qt_state_ram``,
+bank ``index[1:0]``, row ``index[9:2]``). Its units are ``qt_slice_queue``,
+``qt_slice_pick``, ``qt_slice_rmw`` and ``qt_slice_query``. The slice ports are
+registered on the top side, so a slice port has a whole cycle on one side of
+the channel.
+
+* The queue holds ``SLICE_QUEUE_DEPTH`` operations of 155 bits (10-bit index,
+  16-bit stamp, 128-bit word and the bind flag). It accepts up to two a cycle,
+  lane 0 first, and returns a credit for each entry that leaves.
+* The pick takes up to two operations a cycle on different banks, oldest first
+  within a bank. A bank is busy when a write-back or a query read holds it. The
+  pick and the bank-busy update close in one cycle, because together they
+  decide the next pick.
+* The read-modify-write reads the row, checks the series ID, replaces the four
+  price and size fields and writes the word back two cycles after its read. An
+  update that follows another on the same index takes the merged word from the
+  write-back registers instead of the SRAM (forwarding). A bind takes the same
+  path and ignores the read, so that a later update forwards from it.
+* Change detect compares the four fields with the stored ones and sends a
+  record when any differs. Records and reply words wait in the record buffer
+  for egress credit.
+* A query read ranks below a write-back and above a new pick. While a query
+  waits, the pick leaves its bank alone, so the query reads within a few cycles,
+  once the write-backs already scheduled there are done. A query therefore sees
+  the whole word either before or after an update. Queries are answered in the
+  order received.
+* The slice counters (``updates``, ``records``, ``alias_drops``, ``queries``)
+  are copied on ``snapshot`` and sent as two reply words.
+
+Throughput
+----------
+
+The sustained workload is back-to-back quotes of 8 to 32 entries (uniform) over
+all 4,096 tracked series, with 5% untracked IDs, and about half the entries
+moving the top of book. It runs with ``out_ready`` held high. We count the
+entries accepted on ``in_`` per ``clk`` cycle, untracked ones included, because
+each of them takes an issue slot and a map read. The bench reports the rate as
+``FIGURE sustained_updates_per_cycle``, and the requirement is at least 1.5.
+
+* **Ingress.** A quote of n entries costs n + 1 words, and the header may sit
+  in either word of a beat, so no word is wasted. The mean quote has 20 entries
+  in 21 words, and at two words a cycle the ingress caps the rate at
+  2 x 20 / 21 = 1.90 entries a cycle.
+* **Pair pick.** With the primary banks of four waiting entries spread evenly,
+  no pair on different banks exists only when all four share one bank. That has
+  a probability of 4 x (1/4)^4 = 1/64, so a pair is found in 98% of cycles and
+  the pick can issue about 1.98 entries a cycle. Issuing the two oldest in order
+  would conflict in a quarter of the cycles and cap the rate at 1.75.
+* **Replays.** About 3% of tracked series sit in their secondary bucket. An
+  untracked ID replays only when its primary bucket has its overflow bit set,
+  which holds for about 1.4% of buckets. About 3% of entries thus take a second
+  issue slot, and the pick needs about 1.96 slots a cycle against 1.98. The
+  pick therefore runs close to full, and the ingress cap of 1.90 sets the rate
+  (*estimate*).
+* **Slices.** About 1.81 updates a cycle reach the slices, 0.45 for each
+  slice, against a capacity of two. A state bank is busy in about 23% of
+  cycles, for a read and a write-back per update.
+* **Queue.** A credit comes back about six cycles after its operation was
+  launched (*estimate*), so a queue of D entries lets one slice take D / 6
+  operations a cycle without a stall: 1.0 at 6, 1.3 at 8 and 2.0 at 12. The
+  planned 8 covers bursts well above the mean load.
+* **Egress.** About half the updates send a record, about 0.9 a cycle, against
+  two a cycle.
+
+Latency
+-------
+
+From the stage plan, an entry that finds its index in its primary bucket has
+its record transferred on ``out_`` 12 cycles after its beat. An entry that
+replays has its miss registered at the end of cycle 4. The replay is picked in
+cycle 5, read in cycle 6 and compared in cycle 7, three cycles after the
+primary compare, and all later stages move by three.
+
+============================ ======= =========== ======
+path                         cycles  requirement margin
+============================ ======= =========== ======
+primary bucket               12      at most 17  5
+secondary bucket (replay)    15      at most 17  2
+============================ ======= =========== ======
+
+The latency run measures a series in its secondary bucket. A transit register
+added later on a long wire moves both figures and must be written into the
+interface. The replay path has room for two.
+
+Clocks and resets
+-----------------
+
+===================== ========== ===== ================= ========
+clock                 period     mode  setup uncertainty hold
+===================== ========== ===== ================= ========
+``clk``               888.889 ps func  26.7 ps (3%)      8 ps
+``qclk``              1250 ps    func  37.5 ps (3%)      8 ps
+``clk`` and ``qclk``  10 ns      shift 300 ps (3%)       8 ps
+===================== ========== ===== ================= ========
+
+``qclk`` is asynchronous to ``clk``. The only crossings are the two query FIFOs
+and the stop and cleared levels of the reset handshake, each behind a
+two-register synchronizer. Their paths carry a maximum delay of one ``clk``
+period, so the bits of a Gray pointer arrive within one period of the faster
+clock.
+
+The top clock tree drives the top registers, the map banks and the four slice
+clock pins. It is balanced against the insertion delay in each slice timing
+view, and the port registers on all edges are held to the port skew limit. The
+clock, reset and scan pins stay on the west edge in both pin revisions, so the
+ECO does not move a clock root.
+
+Both resets are asynchronous inputs. Each is sampled by a two-register
+synchronizer in its domain and acts synchronously, because no ASAP7 scan
+register has an asynchronous reset. Both clocks must run during either reset.
+
+The query FIFOs enter and leave reset by a handshake across the crossing:
+
+* Each side has a stop level that the other side sees through a two-register
+  synchronizer. A side raises its stop when its reset arrives or when it sees
+  the stop of the other side. While its stop is high it closes its ports,
+  ignores the pointer from the other side and drops the answers that come back
+  from the slices.
+* A side clears its FIFO halves only after it sees the other stop, so no
+  pointer changes while the other side samples it. The reset of the ``clk``
+  domain from ``rst_n`` is applied at that point, so no port accepts a transfer
+  while the logic behind it is in reset.
+* A side then raises a cleared level. It lowers its stop once its reset has
+  ended and it sees the other cleared level. The ``clk`` side also waits for
+  the end of the sweep and for its count of queries outstanding in the slices
+  to reach zero. A side resumes when it sees the other stop low.
+
+The reset controller holds a request until the handshake has finished. A
+minimum length of four cycles of the reset's clock covers the two synchronizer
+stages, one cycle for an edge that lands just after a sample and one cycle of
+margin. The lengths and the bounds on the ready outputs are given in the Resets
+section of the interface specification.
+
+No epoch bit marks answers to queries sent before a reset. A single bit would
+accept an old answer after two ``qclk`` resets while that query still waits in
+a slice. Instead the ``clk`` side drops all answers while its stop is high and
+does not release until no query is left in a slice. A slice answers a query
+within a few cycles, so the release waits only briefly, and no answer from
+before a reset can enter the response FIFO after it.
+
+Scan and clock gating
+---------------------
+
+The design is full scan with SDFH registers, in twelve chains. Chains 0 to 7
+run through the slices (chains 2s and 2s+1 in ``u_slice<s>``), chains 8 to 10
+through the top ``clk`` registers and chain 11 through the top ``qclk``
+registers. A slice stitches its two chains to its scan pins, and the top drives
+them from its scan ports. Chains are stitched by location after the first
+global placement.
+
+* A chain does not mix clocks.
+* The first stage of a synchronizer is not the last register of a chain, so
+  that ``scan_out`` does not carry a value sampled from the other domain.
+* ``scan_en`` gets a buffer tree of its own. In shift mode both clocks run at
+  10 ns.
+
+Clock gates are ICG cells behind ``qt_clock_gate``, with the test enable on
+``scan_en``. They gate the queue entries, the state pipeline registers and the
+configuration registers. The synchronized reset of a domain is ORed into the
+enable of each clock gate in that domain. Without it a gated register would
+miss the reset, because its enable is low while reset is held.
+
+Floorplan
+---------
+
+The slices stand in a 2 x 2 block in the middle of the die. Over a slice the
+top routes only on M7, which is vertical, so all horizontal top-level wires run
+in a band north or south of the block.
+
+.. code-block:: text
+
+   +---------------------------------------------------------------+
+   |            north band: lanes to slices 0 and 1, records       |
+   | ingress  | map  |  +------------+--+------------+ | egress    |
+   | framer   | banks|  | slice 0 MX |  | slice 1 MX | | merge,    |
+   | hash     | and  |  +------------+  +------------+ | query     |
+   | expander | logic|  | slice 2 R0 |  | slice 3 R0 | | FIFOs and |
+   | counters | col. |  +------------+--+------------+ | registers |
+   |            south band: lanes to slices 2 and 3, records       |
+   +---------------------------------------------------------------+
+
+Main sizes (*estimate* where they rest on planned cell area):
+
+================================ ====================================================
+item                             size and derivation
+================================ ====================================================
+state SRAM                       16.72 x 84 um, 1,404 um2, four in each slice
+map SRAM                         20.33 x 166.6 um, 3,387 um2, four at the top
+slice cell area                  about 3,300 um2 for 23,000 cells (*estimate*)
+slice outline                    (5,618 + 3,300) um2 / 0.53 = 16,830 um2, so 130 x 130 um
+slice block                      2 x 130 um + 12 um channel = 272 um square
+bands                            about 55 um each, 900 wires on M4 and M6
+die height                       272 + 2 x 55 = about 383 um
+die width                        1.2 x 383 = about 460 um
+west and east regions            460 - 272 = 188 um, about 120 west and 68 east
+================================ ====================================================
+
+Slice. The four state SRAMs stand along the slice edge away from its pins, in
+two pairs whose pin edges face a logic channel (the left SRAM of each pair
+mirrored MY). The strip of about 44 um along the pin edge holds the queue, the
+pick and the record buffer. All slice signal pins lie on one edge, inputs on
+its west half and outputs on its east half. The slices of the upper row are
+mirrored (MX), so each slice faces its band.
+
+Bands. A band carries the two lanes once (about 310 wires) and fans them out to
+its two slices at the transit registers, which sit at mid-length. It also
+carries two record streams (260), two answer streams (278) and the query,
+snapshot and credit wires, about 900 in all. At pitches of 48 nm on M4 and
+64 nm on M6, a 55 um band offers about 1,150 and 860 tracks, so the wires take
+under half of them. The rest is left for the M6 supply straps, the local wiring
+of the transit registers and detours.
+
+Map. The map banks stand as two columns of two, 333 um tall, with their pin
+edges facing a logic column between them that holds the fingerprint compare
+and the crossbar launch registers. The west column is mirrored (MY). From the
+logic column the lanes run north and south into the bands.
+
+East region. It holds the egress merge, the output buffer beside the ``out_``
+pins and the query FIFOs with their ``qclk`` registers at mid-height. Those
+registers are about 190 um from both the south and the north edge. The region
+is kept at low density so that the ECO finds free sites near the ``q_`` nets.
+
+Layers. The slices use M1 to M6, with their supply pins on M6. The top routes
+signals on M1 to M7 and uses M8 and M9 for the supply. Pins on the west and
+east edges are on M4 and M6, pins on the north and south edges on M5 and M7.
+The outlines of the slices and of the top are fixed at RTL freeze.
+
+Pins by edge:
+
+============================== ===== ============== ===============
+group                          pins  revision B     revision C
+============================== ===== ============== ===============
+``in_``                        262   west           west
+``out_``                       262   east           east
+``q_``                         156   south          north
+``clk``, ``qclk``, resets      4     west           west
+``scan_``                      25    west           west
+============================== ===== ============== ===============
+
+The ``in_`` pins and the clock pins are centered on the west edge, so the clock
+root lies at mid-height. The ``out_`` pins stay within about 100 um of each
+other at mid-height on the east edge, because ``out_ready`` must reach all
+registers of the output buffer in the cycle. The ``q_`` pins lie at the east
+end of their edge in both revisions.
+
+A port budget is the part of the cycle taken outside the block, and the inside
+keeps the rest after the setup uncertainty. At 65% the ingress leaves about
+284 ps, which is why the ``in_`` registers sit beside their pins. The egress
+keeps about 506 ps at 40% and 400 ps at 52%, and the query port about 650 ps
+for the 190 um from mid-height to either edge.
+
+Power
+-----
+
+A slice has M1 and M2 rails, straps on M5 and M6, and its supply pins on M6.
+The top has an M1 to M6 grid outside the slices, M7 straps that land on the
+slice supply pins, and M8 and M9 meshes fed at the bump sites.
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add: 1% inside a slice and 2% at the top.
+
+Macro power is taken as 5 mW for each 256x128 SRAM and 4 mW for each 2048x39
+SRAM. The drop analysis of the top must load the M6 supply pins of each slice
+with the whole slice power, its four SRAMs plus its cells at the sustained
+workload, from the power run of that slice. All slice current flows through
+the M7 to M9 grid of the top. The 16 state SRAMs alone take 80 mW (16 x 5 mW)
+against 16 mW for the four map SRAMs (4 x 4 mW), so an analysis that loaded
+only the map SRAMs and the top cells would see a sixth of the SRAM current and
+pass a grid that fails. The M7 strap pitch over the slices is set from the
+slice current and the 2% share of the top.
+
+Targets
+-------
+
+=========================================== ===================================
+target                                      limit
+=========================================== ===================================
+ingress, ``in_`` inputs and ``in_ready``    65% of ``clk`` (578 ps)
+egress, ``out_`` outputs and ``out_ready``  40% (356 ps), 52% (462 ps) after
+                                            the ECO
+query port, each way                        45% of ``qclk`` (563 ps)
+entry to change record, no contention       at most 17 cycles
+sustained workload                          at least 1.5 entries a cycle
+SLVT cells                                  at most 25% of cells
+slices                                      near-square at 53% utilization
+channels between slices                     at most 12 um
+top outline                                 1.2:1 rectangle, area uncapped
+static IR drop                              3% per rail, 1% slice and 2% top
+routing layers                              slices M1 to M6, top M1 to M7,
+                                            M8 and M9 supply
+=========================================== ===================================
+
+LVT is the default threshold. SLVT is used only where a path needs it, and its
+share is measured by a script of the project.
+
+Size
+----
+
+These are planning figures. The measured figures will be added from the first
+synthesis.
+
+=============================== ===========================================
+item                            planning figure
+=============================== ===========================================
+cells in each slice             23,000
+cells of the top level itself   17,000
+unique cells                    40,000
+placed cells                    4 x 23,000 + 17,000 = 109,000
+SRAM macros                     16 state (256x128) and 4 map (2048x39)
+``SLICE_QUEUE_DEPTH``           8, accepted 6 to 12
+=============================== ===========================================
+
+The queue depth moves the slice size most. An entry adds 155 registers and
+its share of the pick and select logic.
+
+Revision C and the ECO
+----------------------
+
+Revision C of the chip floorplan moves the ``q_`` pins to the north edge and
+raises the egress budget to 52% (462 ps), with the cycle timing unchanged. The
+base is built for revision B and prepared for C:
+
+* The query boundary registers sit at mid-height, so the path to either edge is
+  about 190 um.
+* The egress registers sit beside their pins, so the base is laid out to meet
+  52% on the ``out_`` ports.
+* The east region keeps free sites for buffers.
+
+The ECO is a script on the base database. It moves the ``q_`` pins north,
+re-buffers the 156 ``q_`` nets and resizes cells where timing needs it. With
+two to four repeaters on each net, that comes to 310 to 620 cells
+(*estimate*). The ECO keeps to these limits:
+
+* The slices, the RTL and both clock trees (buffers, nets and register
+  placement) stay frozen.
+* At most 1,500 cells are added, resized or moved at the top, and no register
+  is added.
+* The ECO netlist is proved equivalent to the frozen RTL.
+* A comparison of the base and ECO databases shows the cell count within the
+  limit, and the clock nets and register locations unchanged.
+
+The ECO has a sign-off configuration of its own (``qt_top_eco``) with the same
+limits and the frozen items listed.

@@ -1,0 +1,24 @@
+include = "signoff/qt_slice.limits.toml"
+design = "designs/qt_slice.json"
+
+[files]
+synth = "build/qt_slice/synth.v"
+def = "build/qt_slice/final.def"
+gds = "build/qt_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qt_slice_func.sdc", "constraints/qt_slice_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qt_slice_shift.sdc", "constraints/qt_slice_drivers.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"

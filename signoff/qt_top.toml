@@ -1,0 +1,40 @@
+include = "signoff/qt_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/qt_top/synth.v"
+def = "build/qt_top/final.def"
+gds = "build/qt_top/final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "qt_slice"
+lef = "build/qt_slice/abstract/qt_slice.lef"
+gds = "build/qt_slice/final.gds"
+lib = { slow = "build/qt_slice/abstract/qt_slice_slow.lib", typical = "build/qt_slice/abstract/qt_slice_typical.lib", fast = "build/qt_slice/abstract/qt_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qt_top_func.sdc", "constraints/qt_top_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qt_top_shift.sdc", "constraints/qt_top_drivers.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "qrst_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized in their own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
