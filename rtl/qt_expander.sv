@@ -1,0 +1,501 @@
+// Issue window, pair pick, configuration barrier and map address registers.
+module qt_expander (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         scan_en,
+
+    input  logic [255:0] frame_data,
+    input  logic [1:0]   frame_quote,
+    input  logic [1:0]   frame_entry,
+    input  logic [1:0]   frame_configuration,
+    input  logic [3:0]   frame_bank,
+    input  logic [21:0]  frame_row,
+    input  logic [11:0]  frame_fingerprint,
+    input  logic [21:0]  frame_secondary_row,
+    output logic         window_room,
+    output logic         sweep_done,
+
+    input  logic         replay_valid,
+    input  logic [3:0]   replay_bank,         // one-hot
+    input  logic [10:0]  replay_row,
+    input  logic [5:0]   replay_fingerprint,
+    input  logic [15:0]  replay_stamp,
+    input  logic [127:0] replay_word,
+    output logic         replay_take,
+
+    input  logic [1:0]   read_valid,
+    input  logic         read_bind,
+    input  logic [2:0]   pair_space,
+    input  logic         crossbar_drained,
+    input  logic         slices_ready,
+    input  logic         counters_busy,
+
+    output logic [3:0]   map_enable,
+    output logic [3:0]   map_write,
+    output logic [43:0]  map_row,
+    output logic [38:0]  map_data,
+
+    output logic [1:0]   lookup_valid,
+    output logic         lookup_secondary,
+    output logic         lookup_bind,
+    output logic [7:0]   lookup_bank,         // one-hot, four bits a lane
+    output logic [11:0]  lookup_fingerprint,
+    output logic [21:0]  lookup_secondary_row,
+    output logic [31:0]  lookup_stamp,
+    output logic [255:0] lookup_word,
+    output logic [11:0]  bind_index,
+
+    output logic         config_done,
+    output logic         snapshot_take,
+    output logic [15:0]  snapshot_tag
+);
+
+    localparam int WINDOW_SLOTS = 6;
+    localparam int PICK_SLOTS = 4;
+
+    localparam logic [1:0] KIND_ENTRY = 2'd0;
+    localparam logic [1:0] KIND_MAP_WRITE = 2'd1;
+    localparam logic [1:0] KIND_BIND = 2'd2;
+    localparam logic [1:0] KIND_COUNTER_READ = 2'd3;
+
+    typedef struct packed {
+        logic [1:0]   kind;
+        logic [3:0]   bank;                     // one-hot
+        logic [10:0]  row;
+        logic [5:0]   fingerprint;
+        logic [10:0]  secondary_row;
+        logic [15:0]  stamp;
+        logic [127:0] word;
+    } slot_t;
+
+    typedef struct packed {
+        logic [3:0]   bank;
+        logic [5:0]   fingerprint;
+        logic [10:0]  secondary_row;
+        logic [15:0]  stamp;
+        logic [127:0] word;
+    } lane_t;
+
+    // HEADER CAPTURE AND STAMPING
+
+    logic [15:0] stamp;
+    logic [15:0] second_stamp;
+
+    assign second_stamp = frame_quote[0] ? frame_data[15:0] : stamp;
+
+    always_ff @(posedge clk) begin
+        if (frame_quote[1]) begin
+            stamp <= frame_data[143:128];
+        end else if (frame_quote[0]) begin
+            stamp <= frame_data[15:0];
+        end
+    end
+
+    // INCOMING ITEMS
+
+    function automatic logic [1:0] item_kind(input logic entry, input logic [3:0] message_type);
+        logic [1:0] kind;
+        if (entry) begin
+            kind = KIND_ENTRY;
+        end else if (message_type == 4'd2) begin
+            kind = KIND_MAP_WRITE;
+        end else if (message_type == 4'd3) begin
+            kind = KIND_BIND;
+        end else begin
+            kind = KIND_COUNTER_READ;
+        end
+        return kind;
+    endfunction
+
+    slot_t      incoming [2];
+    logic [1:0] incoming_valid;
+
+    assign incoming_valid = frame_entry | frame_configuration;
+
+    assign incoming[0].kind = item_kind(frame_entry[0], frame_data[127:124]);
+    assign incoming[0].bank = 4'b0001 << frame_bank[1:0];
+    assign incoming[0].row = frame_row[10:0];
+    assign incoming[0].fingerprint = frame_fingerprint[5:0];
+    assign incoming[0].secondary_row = frame_secondary_row[10:0];
+    assign incoming[0].stamp = stamp;
+    assign incoming[0].word = frame_data[127:0];
+
+    assign incoming[1].kind = item_kind(frame_entry[1], frame_data[255:252]);
+    assign incoming[1].bank = 4'b0001 << frame_bank[3:2];
+    assign incoming[1].row = frame_row[21:11];
+    assign incoming[1].fingerprint = frame_fingerprint[11:6];
+    assign incoming[1].secondary_row = frame_secondary_row[21:11];
+    assign incoming[1].stamp = second_stamp;
+    assign incoming[1].word = frame_data[255:128];
+
+    // WINDOW STATE
+
+    slot_t                   window [WINDOW_SLOTS];
+    slot_t                   window_next [WINDOW_SLOTS];
+    logic [WINDOW_SLOTS-1:0] window_load;
+    logic [WINDOW_SLOTS-1:0] window_clk;
+    logic [2:0]              occupancy;
+    logic [2:0]              occupancy_next;
+    logic [WINDOW_SLOTS-1:0] occupied;
+
+    always_comb begin
+        for (int i = 0; i < WINDOW_SLOTS; i++) begin
+            occupied[i] = occupancy > 3'(i);
+        end
+    end
+
+    assign window_room = occupancy <= 3'(WINDOW_SLOTS - 2);
+
+    // ISSUE LIMIT
+
+    // An operation is issued only when the crossbar pair queue can still hold
+    // it and every operation ahead of it in the map stages. A replay is issued
+    // under the same limit, so the queue never needs room reserved for it.
+    logic stage_any;
+    logic stage_lookup;
+    logic read_any;
+    logic read_lookup;
+    logic sweeping;
+    logic issue_open;
+
+    assign stage_any = |lookup_valid;
+    assign stage_lookup = lookup_valid[1] | (lookup_valid[0] & ~lookup_bind);
+    assign read_any = |read_valid;
+    assign read_lookup = read_valid[1] | (read_valid[0] & ~read_bind);
+
+    assign issue_open = ~sweeping & ({2'd0, stage_any} + {2'd0, read_any} < pair_space);
+
+    // PAIR PICK
+
+    logic [PICK_SLOTS-1:0] is_entry;
+    logic [PICK_SLOTS-1:0] eligible;
+    logic [PICK_SLOTS-1:0] beside_replay;       // eligible and off the replay's bank
+    logic [PICK_SLOTS-1:0] first_eligible;
+    logic [PICK_SLOTS-1:0] second_eligible;
+    logic [PICK_SLOTS-1:0] first_beside;
+    logic [PICK_SLOTS-1:0] lane0_pick;
+    logic [PICK_SLOTS-1:0] lane1_pick;
+
+    // Only the oldest window entry of each bank may go, and nothing passes a
+    // configuration item. Two eligible entries are therefore on two banks.
+    always_comb begin
+        for (int i = 0; i < PICK_SLOTS; i++) begin
+            is_entry[i] = occupied[i] && window[i].kind == KIND_ENTRY;
+        end
+        for (int i = 0; i < PICK_SLOTS; i++) begin
+            eligible[i] = is_entry[i] && issue_open;
+            for (int j = 0; j < i; j++) begin
+                if (occupied[j] && window[j].kind != KIND_ENTRY) begin
+                    eligible[i] = 1'b0;
+                end
+                if (is_entry[j] && (window[j].bank & window[i].bank) != 4'd0) begin
+                    eligible[i] = 1'b0;
+                end
+            end
+            beside_replay[i] = eligible[i] && (window[i].bank & replay_bank) == 4'd0;
+        end
+    end
+
+    always_comb begin
+        first_eligible = '0;
+        second_eligible = '0;
+        first_beside = '0;
+        for (int i = 0; i < PICK_SLOTS; i++) begin
+            if (eligible[i] && first_eligible == '0) begin
+                first_eligible[i] = 1'b1;
+            end else if (eligible[i] && second_eligible == '0) begin
+                second_eligible[i] = 1'b1;
+            end
+            if (beside_replay[i] && first_beside == '0) begin
+                first_beside[i] = 1'b1;
+            end
+        end
+    end
+
+    // A pending replay is older than every window entry, so it takes lane 0.
+    assign replay_take = replay_valid & issue_open;
+    assign lane0_pick = replay_take ? '0 : first_eligible;
+    assign lane1_pick = replay_take ? first_beside : second_eligible;
+
+    // CONFIGURATION BARRIER
+
+    logic       head_command;
+    logic [1:0] head_kind;
+    logic       lookups_settled;
+    logic       map_write_go;
+    logic       bind_go;
+    logic       counter_read_go;
+    logic       command_go;
+
+    assign head_command = occupied[0] && window[0].kind != KIND_ENTRY;
+    assign head_kind = window[0].kind;
+    assign lookups_settled = ~sweeping & ~stage_lookup & ~read_lookup & ~replay_valid;
+
+    assign map_write_go = head_command && head_kind == KIND_MAP_WRITE && lookups_settled;
+    assign bind_go = head_command && head_kind == KIND_BIND && lookups_settled && issue_open;
+    assign counter_read_go = head_command && head_kind == KIND_COUNTER_READ && lookups_settled && !stage_any && !read_any && crossbar_drained && !counters_busy;
+    assign command_go = map_write_go | bind_go | counter_read_go;
+
+    assign config_done = command_go;
+    assign snapshot_take = counter_read_go;
+    assign snapshot_tag = window[0].word[15:0];
+
+    // WINDOW UPDATE
+
+    logic [WINDOW_SLOTS-1:0] removed;
+    logic [1:0]              removed_through [WINDOW_SLOTS];
+    logic [2:0]              kept;
+
+    always_comb begin
+        removed = '0;
+        for (int i = 0; i < PICK_SLOTS; i++) begin
+            removed[i] = lane0_pick[i] | lane1_pick[i];
+        end
+        removed[0] = removed[0] | command_go;
+        for (int i = 0; i < WINDOW_SLOTS; i++) begin
+            if (i == 0) begin
+                removed_through[i] = {1'b0, removed[i]};
+            end else begin
+                removed_through[i] = removed_through[i-1] + {1'b0, removed[i]};
+            end
+        end
+    end
+
+    assign kept = occupancy - {1'b0, removed_through[WINDOW_SLOTS-1]};
+    assign occupancy_next = kept + {2'd0, incoming_valid[0]} + {2'd0, incoming_valid[1]};
+
+    slot_t                   next_slot [WINDOW_SLOTS];
+    slot_t                   skip_slot [WINDOW_SLOTS];
+    logic [WINDOW_SLOTS-1:0] from_next;
+    logic [WINDOW_SLOTS-1:0] from_skip;
+    logic [WINDOW_SLOTS-1:0] from_first;
+    logic [WINDOW_SLOTS-1:0] from_second;
+
+    // Each slot takes the next or the one after when older slots leave, and
+    // new items land behind the kept ones.
+    for (genvar j = 0; j < WINDOW_SLOTS; j++) begin : gen_shift
+        if (j + 2 < WINDOW_SLOTS) begin : gen_both
+            assign next_slot[j] = window[j+1];
+            assign skip_slot[j] = window[j+2];
+            assign from_next[j] = occupied[j+1] && !removed[j+1] && removed_through[j+1] == 2'd1;
+            assign from_skip[j] = occupied[j+2] && !removed[j+2] && removed_through[j+2] == 2'd2;
+        end else if (j + 1 < WINDOW_SLOTS) begin : gen_next
+            assign next_slot[j] = window[j+1];
+            assign skip_slot[j] = '0;
+            assign from_next[j] = occupied[j+1] && !removed[j+1] && removed_through[j+1] == 2'd1;
+            assign from_skip[j] = 1'b0;
+        end else begin : gen_last
+            assign next_slot[j] = '0;
+            assign skip_slot[j] = '0;
+            assign from_next[j] = 1'b0;
+            assign from_skip[j] = 1'b0;
+        end
+
+        assign from_first[j] = incoming_valid[0] && kept == 3'(j);
+        assign from_second[j] = incoming_valid[1] && kept + {2'd0, incoming_valid[0]} == 3'(j);
+        assign window_load[j] = from_next[j] | from_skip[j] | from_first[j] | from_second[j];
+        assign window_next[j] = (from_next[j] ? next_slot[j] : '0)
+                              | (from_skip[j] ? skip_slot[j] : '0)
+                              | (from_first[j] ? incoming[0] : '0)
+                              | (from_second[j] ? incoming[1] : '0);
+    end
+
+    for (genvar j = 0; j < WINDOW_SLOTS; j++) begin : gen_window
+        qt_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (window_load[j] | reset),
+            .test_enable (scan_en),
+            .gated_clk   (window_clk[j])
+        );
+
+        slot_t held;
+
+        always_ff @(posedge window_clk[j]) begin
+            held <= window_next[j];
+        end
+
+        assign window[j] = held;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            occupancy <= 3'd0;
+        end else begin
+            occupancy <= occupancy_next;
+        end
+    end
+
+    // LANE SELECT
+
+    lane_t       lane0_next;
+    lane_t       lane1_next;
+    logic [1:0]  lane_issue;
+    logic [11:0] bind_index_next;
+
+    assign lane_issue[0] = replay_take | (|lane0_pick) | bind_go;
+    assign lane_issue[1] = |lane1_pick;
+    assign bind_index_next = window[0].word[43:32];
+
+    always_comb begin
+        lane0_next = '0;
+        lane1_next = '0;
+        if (replay_take) begin
+            lane0_next.bank = replay_bank;
+            lane0_next.fingerprint = replay_fingerprint;
+            lane0_next.stamp = replay_stamp;
+            lane0_next.word = replay_word;
+        end
+        if (bind_go) begin
+            lane0_next.word = {window[0].word[31:0], 96'd0};
+        end
+        for (int i = 0; i < PICK_SLOTS; i++) begin
+            if (lane0_pick[i]) begin
+                lane0_next.bank = lane0_next.bank | window[i].bank;
+                lane0_next.fingerprint = lane0_next.fingerprint | window[i].fingerprint;
+                lane0_next.secondary_row = lane0_next.secondary_row | window[i].secondary_row;
+                lane0_next.stamp = lane0_next.stamp | window[i].stamp;
+                lane0_next.word = lane0_next.word | window[i].word;
+            end
+            if (lane1_pick[i]) begin
+                lane1_next.bank = lane1_next.bank | window[i].bank;
+                lane1_next.fingerprint = lane1_next.fingerprint | window[i].fingerprint;
+                lane1_next.secondary_row = lane1_next.secondary_row | window[i].secondary_row;
+                lane1_next.stamp = lane1_next.stamp | window[i].stamp;
+                lane1_next.word = lane1_next.word | window[i].word;
+            end
+        end
+    end
+
+    // LANE REGISTERS
+
+    lane_t stage_lane0;
+    lane_t stage_lane1;
+    logic  lane0_clk;
+    logic  lane1_clk;
+
+    qt_clock_gate u_lane0_gate (
+        .clk         (clk),
+        .enable      (lane_issue[0] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane0_clk)
+    );
+
+    qt_clock_gate u_lane1_gate (
+        .clk         (clk),
+        .enable      (lane_issue[1] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_clk)
+    );
+
+    always_ff @(posedge lane0_clk) begin
+        stage_lane0 <= lane0_next;
+        bind_index <= bind_index_next;
+    end
+
+    always_ff @(posedge lane1_clk) begin
+        stage_lane1 <= lane1_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lookup_valid <= 2'b00;
+            lookup_secondary <= 1'b0;
+            lookup_bind <= 1'b0;
+        end else begin
+            lookup_valid <= lane_issue;
+            lookup_secondary <= replay_take;
+            lookup_bind <= bind_go;
+        end
+    end
+
+    assign lookup_bank = {stage_lane1.bank, stage_lane0.bank};
+    assign lookup_fingerprint = {stage_lane1.fingerprint, stage_lane0.fingerprint};
+    assign lookup_secondary_row = {stage_lane1.secondary_row, stage_lane0.secondary_row};
+    assign lookup_stamp = {stage_lane1.stamp, stage_lane0.stamp};
+    assign lookup_word = {stage_lane1.word, stage_lane0.word};
+
+    // MAP SWEEP
+
+    logic [10:0] sweep_row;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sweeping <= 1'b1;
+            sweep_row <= 11'd0;
+        end else if (sweeping) begin
+            sweep_row <= sweep_row + 11'd1;
+            if (sweep_row == 11'd2047) begin
+                sweeping <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sweep_done <= 1'b0;
+        end else if (!sweeping && slices_ready) begin
+            sweep_done <= 1'b1;
+        end
+    end
+
+    // MAP ADDRESS REGISTERS
+
+    logic [1:0]  write_bank;
+    logic [3:0]  enable_next;
+    logic [3:0]  write_next;
+    logic [10:0] row_next [4];
+    logic        data_clk;
+
+    assign write_bank = window[0].word[53:52];
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            enable_next[b] = sweeping;
+            write_next[b] = sweeping;
+            row_next[b] = sweeping ? sweep_row : 11'd0;
+            if (replay_take && replay_bank[b]) begin
+                enable_next[b] = 1'b1;
+                row_next[b] = row_next[b] | replay_row;
+            end
+            if (map_write_go && write_bank == 2'(b)) begin
+                enable_next[b] = 1'b1;
+                write_next[b] = 1'b1;
+                row_next[b] = row_next[b] | window[0].word[50:40];
+            end
+            for (int i = 0; i < PICK_SLOTS; i++) begin
+                if ((lane0_pick[i] || lane1_pick[i]) && window[i].bank[b]) begin
+                    enable_next[b] = 1'b1;
+                    row_next[b] = row_next[b] | window[i].row;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            map_enable <= 4'd0;
+            map_write <= 4'd0;
+        end else begin
+            map_enable <= enable_next;
+            map_write <= write_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 4; b++) begin
+            map_row[11*b +: 11] <= row_next[b];
+        end
+    end
+
+    qt_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (sweeping | map_write_go | reset),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        map_data <= sweeping ? 39'd0 : window[0].word[38:0];
+    end
+
+endmodule

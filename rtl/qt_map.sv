@@ -1,0 +1,284 @@
+// Series map banks, fingerprint compare and the overflow replay buffer.
+module qt_map (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         scan_en,
+
+    input  logic [3:0]   map_enable,
+    input  logic [3:0]   map_write,
+    input  logic [43:0]  map_row,
+    input  logic [38:0]  map_data,
+
+    input  logic [1:0]   lookup_valid,
+    input  logic         lookup_secondary,
+    input  logic         lookup_bind,
+    input  logic [7:0]   lookup_bank,         // one-hot, four bits a lane
+    input  logic [11:0]  lookup_fingerprint,
+    input  logic [21:0]  lookup_secondary_row,
+    input  logic [31:0]  lookup_stamp,
+    input  logic [255:0] lookup_word,
+    input  logic [11:0]  bind_index,
+
+    output logic [1:0]   read_valid,
+    output logic         read_bind,
+
+    output logic         result_present,
+    output logic [1:0]   result_valid,
+    output logic         result_bind,
+    output logic [23:0]  result_index,
+    output logic [31:0]  result_stamp,
+    output logic [255:0] result_word,
+
+    output logic         replay_valid,
+    output logic [3:0]   replay_bank,
+    output logic [10:0]  replay_row,
+    output logic [5:0]   replay_fingerprint,
+    output logic [15:0]  replay_stamp,
+    output logic [127:0] replay_word,
+    input  logic         replay_take,
+
+    output logic [1:0]   misses_add,
+    output logic [1:0]   replays_add
+);
+
+    // Two new lookups a cycle while no replay waits, and one beside a replay,
+    // leave at most four replays pending. Issue stalls at the crossbar add the
+    // two cycles of lookups already in the map stages, so six entries are kept.
+    localparam int REPLAY_SLOTS = 6;
+
+    typedef struct packed {
+        logic [3:0]   bank;
+        logic [5:0]   fingerprint;
+        logic [10:0]  secondary_row;
+        logic [15:0]  stamp;
+        logic [127:0] word;
+    } lane_t;
+
+    typedef struct packed {
+        logic [3:0]   bank;
+        logic [10:0]  row;
+        logic [5:0]   fingerprint;
+        logic [15:0]  stamp;
+        logic [127:0] word;
+    } replay_t;
+
+    // MAP BANKS
+
+    logic [38:0] bank_data [4];
+
+    qt_map_ram u_bank0 (
+        .clk   (clk),
+        .ce    (map_enable[0]),
+        .we    (map_write[0]),
+        .addr  (map_row[10:0]),
+        .wdata (map_data),
+        .rdata (bank_data[0])
+    );
+
+    qt_map_ram u_bank1 (
+        .clk   (clk),
+        .ce    (map_enable[1]),
+        .we    (map_write[1]),
+        .addr  (map_row[21:11]),
+        .wdata (map_data),
+        .rdata (bank_data[1])
+    );
+
+    qt_map_ram u_bank2 (
+        .clk   (clk),
+        .ce    (map_enable[2]),
+        .we    (map_write[2]),
+        .addr  (map_row[32:22]),
+        .wdata (map_data),
+        .rdata (bank_data[2])
+    );
+
+    qt_map_ram u_bank3 (
+        .clk   (clk),
+        .ce    (map_enable[3]),
+        .we    (map_write[3]),
+        .addr  (map_row[43:33]),
+        .wdata (map_data),
+        .rdata (bank_data[3])
+    );
+
+    // READ STAGE REGISTERS
+
+    lane_t       read_lane [2];
+    lane_t       read_lane0;
+    lane_t       read_lane1;
+    logic        read_secondary;
+    logic [11:0] read_bind_index;
+    logic        lane0_clk;
+    logic        lane1_clk;
+
+    qt_clock_gate u_lane0_gate (
+        .clk         (clk),
+        .enable      (lookup_valid[0] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane0_clk)
+    );
+
+    qt_clock_gate u_lane1_gate (
+        .clk         (clk),
+        .enable      (lookup_valid[1] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_clk)
+    );
+
+    always_ff @(posedge lane0_clk) begin
+        read_lane0.bank <= lookup_bank[3:0];
+        read_lane0.fingerprint <= lookup_fingerprint[5:0];
+        read_lane0.secondary_row <= lookup_secondary_row[10:0];
+        read_lane0.stamp <= lookup_stamp[15:0];
+        read_lane0.word <= lookup_word[127:0];
+        read_bind_index <= bind_index;
+    end
+
+    always_ff @(posedge lane1_clk) begin
+        read_lane1.bank <= lookup_bank[7:4];
+        read_lane1.fingerprint <= lookup_fingerprint[11:6];
+        read_lane1.secondary_row <= lookup_secondary_row[21:11];
+        read_lane1.stamp <= lookup_stamp[31:16];
+        read_lane1.word <= lookup_word[255:128];
+    end
+
+    assign read_lane[0] = read_lane0;
+    assign read_lane[1] = read_lane1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_valid <= 2'b00;
+            read_secondary <= 1'b0;
+            read_bind <= 1'b0;
+        end else begin
+            read_valid <= lookup_valid;
+            read_secondary <= lookup_secondary;
+            read_bind <= lookup_bind;
+        end
+    end
+
+    // FINGERPRINT COMPARE
+
+    logic [1:0]  lane_secondary;
+    logic [1:0]  lane_bind;
+    logic [1:0]  hit;
+    logic [1:0]  overflow;
+    logic [1:0]  replay;
+    logic [1:0]  miss;
+    logic [11:0] found_index [2];
+
+    assign lane_secondary = {1'b0, read_secondary};
+    assign lane_bind = {1'b0, read_bind};
+
+    for (genvar k = 0; k < 2; k++) begin : gen_compare
+        logic [38:0] bucket;
+        logic        slot0_match;
+        logic        slot1_match;
+
+        assign bucket = (read_lane[k].bank[0] ? bank_data[0] : 39'd0)
+                      | (read_lane[k].bank[1] ? bank_data[1] : 39'd0)
+                      | (read_lane[k].bank[2] ? bank_data[2] : 39'd0)
+                      | (read_lane[k].bank[3] ? bank_data[3] : 39'd0);
+        assign slot0_match = bucket[18] && bucket[17:12] == read_lane[k].fingerprint;
+        assign slot1_match = bucket[37] && bucket[36:31] == read_lane[k].fingerprint;
+        assign hit[k] = slot0_match | slot1_match;
+        assign overflow[k] = bucket[38];
+        assign found_index[k] = slot0_match ? bucket[11:0] : bucket[30:19];
+
+        assign replay[k] = read_valid[k] & ~lane_bind[k] & ~lane_secondary[k] & ~hit[k] & overflow[k];
+        assign miss[k] = read_valid[k] & ~lane_bind[k] & ~hit[k] & (lane_secondary[k] | ~overflow[k]);
+        assign result_valid[k] = read_valid[k] & (lane_bind[k] | hit[k]);
+        assign result_stamp[16*k +: 16] = read_lane[k].stamp;
+        assign result_word[128*k +: 128] = read_lane[k].word;
+    end
+
+    assign result_present = |read_valid;
+    assign result_bind = read_bind;
+    assign result_index[11:0] = read_bind ? read_bind_index : found_index[0];
+    assign result_index[23:12] = found_index[1];
+
+    assign misses_add = {1'b0, miss[0]} + {1'b0, miss[1]};
+    assign replays_add = {1'b0, replay[0]} + {1'b0, replay[1]};
+
+    // REPLAY BUFFER
+
+    // The queue shifts towards slot 0, so the oldest replay always sits in a
+    // register and reaches the expander without a read multiplexer.
+    replay_t                 replay_slot [REPLAY_SLOTS];
+    replay_t                 replay_in [2];
+    replay_t                 first_in;
+    replay_t                 slot_above [REPLAY_SLOTS];
+    logic [REPLAY_SLOTS-1:0] replay_clk;
+    logic [REPLAY_SLOTS-1:0] from_above;
+    logic [REPLAY_SLOTS-1:0] from_first;
+    logic [REPLAY_SLOTS-1:0] from_second;
+    logic [2:0]              replay_count;
+    logic [2:0]              write_base;
+    logic [1:0]              push_count;
+
+    for (genvar k = 0; k < 2; k++) begin : gen_replay_in
+        assign replay_in[k].bank = {read_lane[k].bank[1:0], read_lane[k].bank[3:2]};
+        assign replay_in[k].row = read_lane[k].secondary_row;
+        assign replay_in[k].fingerprint = read_lane[k].fingerprint;
+        assign replay_in[k].stamp = read_lane[k].stamp;
+        assign replay_in[k].word = read_lane[k].word;
+    end
+
+    // Lane 0 is the older entry, so it is queued first.
+    assign first_in = replay[0] ? replay_in[0] : replay_in[1];
+    assign push_count = replays_add;
+    assign write_base = replay_count - {2'd0, replay_take};
+
+    for (genvar s = 0; s < REPLAY_SLOTS; s++) begin : gen_replay_slot
+        replay_t held;
+
+        if (s + 1 < REPLAY_SLOTS) begin : gen_above
+            assign slot_above[s] = replay_slot[s+1];
+            assign from_above[s] = replay_take && replay_count > 3'(s + 1);
+        end else begin : gen_top
+            assign slot_above[s] = '0;
+            assign from_above[s] = 1'b0;
+        end
+
+        assign from_first[s] = push_count != 2'd0 && write_base == 3'(s);
+        assign from_second[s] = push_count == 2'd2 && write_base + 3'd1 == 3'(s);
+
+        qt_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (from_above[s] | from_first[s] | from_second[s] | reset),
+            .test_enable (scan_en),
+            .gated_clk   (replay_clk[s])
+        );
+
+        always_ff @(posedge replay_clk[s]) begin
+            if (from_above[s]) begin
+                held <= slot_above[s];
+            end else if (from_second[s]) begin
+                held <= replay_in[1];
+            end else begin
+                held <= first_in;
+            end
+        end
+
+        assign replay_slot[s] = held;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            replay_count <= 3'd0;
+        end else begin
+            replay_count <= write_base + {1'b0, push_count};
+        end
+    end
+
+    assign replay_valid = replay_count != 3'd0;
+    assign replay_bank = replay_slot[0].bank;
+    assign replay_row = replay_slot[0].row;
+    assign replay_fingerprint = replay_slot[0].fingerprint;
+    assign replay_stamp = replay_slot[0].stamp;
+    assign replay_word = replay_slot[0].word;
+
+    replay_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) {1'b0, write_base} + {2'd0, push_count} <= 4'(REPLAY_SLOTS));
+
+endmodule
