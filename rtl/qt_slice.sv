@@ -1,6 +1,6 @@
 // Slice partition holding the quote state of 1,024 series.
 module qt_slice #(
-    parameter int SLICE_QUEUE_DEPTH = 8
+    parameter int SLICE_QUEUE_DEPTH = 12
 ) (
     input  logic         clk,
     input  logic         reset,

@@ -31,7 +31,7 @@ module qt_top (
 );
 
     // Must equal the default of qt_slice, which is instantiated without override.
-    localparam int SLICE_QUEUE_DEPTH = 8;
+    localparam int SLICE_QUEUE_DEPTH = 12;
 
     // RESET
 

@@ -1,0 +1,242 @@
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/qt_slice/config.tcl"}]
+source $settings
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report_check {name pass detail} {
+    global failures
+    puts [format "layout check %-12s %s  %s" $name [expr {$pass ? "PASS" : "FAIL"}] $detail]
+    if {!$pass} {
+        incr failures
+    }
+}
+
+proc layer_level {name} {
+    return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+# UTILIZATION
+# The target is 53% of the core for cells, taps and SRAMs. The floorplan meets
+# it to within the rounding to whole rows and sites, which is under half a
+# point, so the settings must hold exactly 0.53 and the placed slice may read
+# up to half a point below. Port buffers and design repair add cells after the
+# floorplan (about one point on this slice), so the placed slice may read up
+# to three points above.
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+report_check utilization [expr {$core_utilization == 0.53 && $utilization >= 52.5 && $utilization <= 56.0}] \
+    [format "setting %.2f, placed %.2f %% (52.5 to 56.0)" $core_utilization $utilization]
+
+# OUTLINE
+# Rows of 0.27 um and sites of 0.054 um leave the core within 0.3% of square,
+# so 1% is the bound.
+set aspect [expr {double([$core dy]) / [$core dx]}]
+report_check near_square [expr {$core_aspect == 1.0 && abs($aspect - 1.0) <= 0.01}] \
+    [format "setting %.2f, core %.3f x %.3f um, aspect %.4f" $core_aspect \
+        [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $aspect]
+
+# KEEP-OUTS
+# No row and no cell may reach into the halo around an SRAM.
+set halo [expr {round($macro_halo * $dbu)}]
+set intrusions {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo + 1}]
+    set y0 [expr {[$box yMin] - $halo + 1}]
+    set x1 [expr {[$box xMax] + $halo - 1}]
+    set y1 [expr {[$box yMax] + $halo - 1}]
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] < $x1 && $x0 < [$r xMax] && [$r yMin] < $y1 && $y0 < [$r yMax]} {
+            lappend intrusions "row [$row getName] at [$inst getName]"
+        }
+    }
+    foreach cell $cells {
+        set c [$cell getBBox]
+        if {[$c xMin] < $x1 && $x0 < [$c xMax] && [$c yMin] < $y1 && $y0 < [$c yMax]} {
+            lappend intrusions "cell [$cell getName] at [$inst getName]"
+        }
+    }
+}
+report_check keep_outs [expr {$macro_halo > 0 && [llength $macros] == 4 && ![llength $intrusions]}] \
+    "halo $macro_halo um, [llength $macros] SRAMs, [llength $intrusions] intrusions [lrange $intrusions 0 2]"
+
+# PINS
+# Every signal pin lies on the south edge on the pin layer, inputs on the west
+# half and outputs on the east half. Supply pins are M6 straps.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ne "M6"} {
+                    lappend misplaced "$name on $layer"
+                }
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set west [expr {$x < $middle}]
+            if {[$box yMin] != [$die yMin] || $layer ne $pin_layer} {
+                lappend misplaced "$name off the south edge or on $layer"
+            } elseif {[$bterm getIoType] eq "INPUT" && !$west} {
+                lappend misplaced "input $name on the east half"
+            } elseif {[$bterm getIoType] eq "OUTPUT" && $west} {
+                lappend misplaced "output $name on the west half"
+            }
+        }
+    }
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+report_check pins [expr {![llength $misplaced]}] \
+    "$signal_pins signal pins on $pin_layer, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
+
+# SRAM ORIENTATION
+# Each SRAM turns its pin edge to a channel of rows and its read data pins to
+# the south band. The pin edge is found from the placed pin shapes.
+set wrong {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pins_x {}
+    set data_y {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        lappend pins_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+            lappend data_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        }
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+    set facing_west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+    set probe_x [expr {$facing_west ? [$box xMin] - $halo - $dbu : [$box xMax] + $halo + $dbu}]
+    set probe_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set channel_rows 0
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] <= $probe_x && $probe_x <= [$r xMax] && [$r yMin] <= $probe_y && $probe_y <= [$r yMax]} {
+            incr channel_rows
+        }
+    }
+    set data_south [expr {[tcl::mathop::+ {*}$data_y] / [llength $data_y] < $probe_y}]
+    if {!$channel_rows || !$data_south} {
+        lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+}
+report_check orientation [expr {[llength $macros] == 4 && ![llength $wrong]}] \
+    "pin edges face channels and read data faces south, wrong: [llength $wrong] $wrong"
+
+# ROUTING LAYERS
+# Signals route on M2 to M6 and supply straps end on M6, so M7 stays free for
+# the top's vertical routes over the slice. Signal wires come with routing, so
+# here the settings, the pins and the supply shapes are held to the bound.
+set high_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox getTechVia] ne "NULL"} {
+                set layer [[$sbox getTechVia] getTopLayer]
+            } elseif {[$sbox isVia]} {
+                set layer [[$sbox getBlockVia] getTopLayer]
+            } else {
+                set layer [$sbox getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > [layer_level M6]} {
+                incr high_shapes
+            }
+        }
+    }
+}
+set settings_ok [expr {$max_routing_layer eq "M6" && [layer_level $pin_layer] <= [layer_level M6]
+    && [layer_level $min_routing_layer] >= [layer_level M2]}]
+report_check layers [expr {$settings_ok && !$high_shapes}] \
+    "routing $min_routing_layer to $max_routing_layer, pins on $pin_layer, $high_shapes shapes above M6"
+
+# SCAN FLOPS
+# Every register is an SDFH scan flop whose enable comes from scan_en, straight
+# or through the buffers and inverter pairs that repair adds.
+proc from_port {net port} {
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return [expr {!$inverted}]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set scan_flops 0
+set plain {}
+set loose_enable {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+        if {![from_port [[$inst findITerm SE] getNet] scan_en]} {
+            lappend loose_enable [$inst getName]
+        }
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+        lappend plain "[$inst getName] ($master)"
+    }
+}
+report_check scan [expr {$scan_flops > 0 && ![llength $plain] && ![llength $loose_enable]}] \
+    "$scan_flops scan flops, [llength $plain] other storage cells [lrange $plain 0 2], [llength $loose_enable] enables off scan_en"
+
+# THRESHOLD VOLTAGE
+set slvt 0
+set logic 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / $logic}]
+report_check slvt [expr {$share <= 25.0}] [format "%d of %d cells, %.2f %% (at most 25)" $slvt $logic $share]
+
+if {$failures} {
+    puts "layout check: $failures checks fail"
+    exit 1
+}
+puts "layout check: all pass"
