@@ -214,8 +214,10 @@ one side of the channel.
      - the word is a counter reply word
    * - ``record_data``
      - out
-     - 128
-     - change record (index bits ``[127:126]`` are 0) or reply word (source bits 0)
+     - 126
+     - bits ``[125:0]`` of a change record or reply word; the egress adds the
+       slice number as bits ``[127:126]`` of a record and as the source of a
+       reply word
    * - ``record_credit``
      - in
      - 1
@@ -691,7 +693,7 @@ synchronously. Both clocks must run while either reset is low.
        Every query and every entry in flight is dropped.
      - 4 ``clk`` cycles
    * - ``qrst_n`` low
-     - ``q_req_ready`` and ``q_resp_valid`` fall within 3 ``qclk`` cycles. Both
+     - ``q_req_ready`` and ``q_resp_valid`` fall within 4 ``qclk`` cycles. Both
        halves of both
        query FIFOs are cleared, and every query accepted before the reset is
        dropped, including one still in a slice. The ``clk`` domain otherwise
@@ -717,8 +719,8 @@ The query FIFOs leave and enter reset by a handshake between the two domains.
   so a reset of the minimum length has the whole effect. The minimum lengths
   above cover the two-register reset synchronizers with one cycle of margin.
 * From ``rst_n`` falling to ``in_ready`` low takes at most 16 ``clk`` cycles.
-  From ``qrst_n`` falling to ``q_req_ready`` low takes at most 3 ``qclk``
-  cycles. The first query after either reset is accepted once
+  From ``qrst_n`` falling to ``q_req_ready`` low takes at most 4 ``qclk``
+  cycles, 3 when the reset synchronizer resolves at the first edge. The first query after either reset is accepted once
   ``q_req_ready`` rises, and the first entry once ``in_ready`` rises.
 
 Scan and clock gating

@@ -1,7 +1,7 @@
 // Top-level event counters and the two top reply words of a counter read.
 module qt_counters (
     input  logic         clk,
-    input  logic         reset,
+    input  logic         reset_in,
     input  logic         scan_en,
 
     input  logic [1:0]   entries_add,
@@ -13,7 +13,7 @@ module qt_counters (
 
     input  logic         snapshot_take,
     input  logic [15:0]  snapshot_tag,
-    output logic         busy,
+    output logic         reply_done,
 
     output logic         counter_valid,
     output logic [127:0] counter_data,
@@ -28,6 +28,14 @@ module qt_counters (
     localparam int REPLAYS = 3;
     localparam int FRAMING_ERRORS = 4;
     localparam int CONFIG_OPS = 5;
+
+    // LOCAL RESET
+
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset <= reset_in;
+    end
 
     // EVENT REGISTERS
 
@@ -172,20 +180,31 @@ module qt_counters (
     logic        second_word;
     logic [31:0] held [COUNTERS];
 
+    // The egress decides counter_ready late in the cycle, so the next values
+    // for a taken and for a waiting word come from registers, and the ready
+    // only selects between them.
+    logic valid_taken;
+    logic valid_waiting;
+    logic second_taken;
+    logic second_waiting;
+    logic done_taken;
+
+    assign valid_taken = ~reset & ((settle == 2'd1) | (counter_valid & ~second_word));
+    assign valid_waiting = ~reset & ((settle == 2'd1) | counter_valid);
+    assign second_taken = ~reset & (settle != 2'd1) & (second_word ^ counter_valid);
+    assign second_waiting = ~reset & (settle != 2'd1) & second_word;
+    assign done_taken = ~reset & counter_valid & second_word;
+
     always_ff @(posedge clk) begin
-        if (reset) begin
-            counter_valid <= 1'b0;
-            second_word <= 1'b0;
-        end else if (settle == 2'd1) begin
-            counter_valid <= 1'b1;
-            second_word <= 1'b0;
-        end else if (counter_valid && counter_ready) begin
-            counter_valid <= ~second_word;
-            second_word <= ~second_word;
-        end
+        counter_valid <= counter_ready ? valid_taken : valid_waiting;
+        second_word <= counter_ready ? second_taken : second_waiting;
     end
 
-    assign busy = capture | (settle != 2'd0) | counter_valid;
+    // The expander holds the next counter read until this pulse comes back,
+    // so the held words are never overwritten while they wait to be sent.
+    always_ff @(posedge clk) begin
+        reply_done <= counter_ready & done_taken;
+    end
 
     for (genvar c = 0; c < COUNTERS; c++) begin : gen_word
         assign held[c] = {held_chunk[c][3], held_chunk[c][2], held_chunk[c][1], held_chunk[c][0]};

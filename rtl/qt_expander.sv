@@ -1,7 +1,7 @@
 // Issue window, pair pick, configuration barrier and map address registers.
 module qt_expander (
     input  logic         clk,
-    input  logic         reset,
+    input  logic         reset_in,
     input  logic         scan_en,
 
     input  logic [255:0] frame_data,
@@ -15,20 +15,21 @@ module qt_expander (
     output logic         window_room,
     output logic         sweep_done,
 
-    input  logic         replay_valid,
-    input  logic [3:0]   replay_bank,         // one-hot
+    input  logic         replay_valid_next,
+    input  logic [3:0]   replay_bank_next,    // one-hot
     input  logic [10:0]  replay_row,
     input  logic [5:0]   replay_fingerprint,
     input  logic [15:0]  replay_stamp,
     input  logic [127:0] replay_word,
-    output logic         replay_take,
+    output logic         issue_open_next,
+    input  logic         replay_staged,
 
     input  logic [1:0]   read_valid,
     input  logic         read_bind,
-    input  logic [2:0]   pair_space,
+    input  logic [2:0]   pair_free_next,      // bit k: at least k+1 crossbar pairs free next cycle, sends aside
     input  logic         crossbar_drained,
     input  logic         slices_ready,
-    input  logic         counters_busy,
+    input  logic         counter_reply_done,
 
     output logic [3:0]   map_enable,
     output logic [3:0]   map_write,
@@ -47,6 +48,7 @@ module qt_expander (
 
     output logic         config_done,
     output logic         snapshot_take,
+    output logic         snapshot_request,
     output logic [15:0]  snapshot_tag
 );
 
@@ -75,6 +77,14 @@ module qt_expander (
         logic [15:0]  stamp;
         logic [127:0] word;
     } lane_t;
+
+    // LOCAL RESET
+
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset <= reset_in;
+    end
 
     // HEADER CAPTURE AND STAMPING
 
@@ -128,6 +138,14 @@ module qt_expander (
     assign incoming[1].stamp = second_stamp;
     assign incoming[1].word = frame_data[255:128];
 
+    // The items are packed before they reach the window, so that where they
+    // land depends on the window alone and not on the framing, which comes
+    // late from the ingress.
+    slot_t item [2];
+
+    assign item[0] = incoming_valid[0] ? incoming[0] : incoming[1];
+    assign item[1] = incoming[1];
+
     // WINDOW STATE
 
     slot_t                   window [WINDOW_SLOTS];
@@ -136,13 +154,8 @@ module qt_expander (
     logic [WINDOW_SLOTS-1:0] window_clk;
     logic [2:0]              occupancy;
     logic [2:0]              occupancy_next;
-    logic [WINDOW_SLOTS-1:0] occupied;
+    logic [WINDOW_SLOTS-1:0] occupied;           // slot i holds an item, kept beside the count
 
-    always_comb begin
-        for (int i = 0; i < WINDOW_SLOTS; i++) begin
-            occupied[i] = occupancy > 3'(i);
-        end
-    end
 
     assign window_room = occupancy <= 3'(WINDOW_SLOTS - 2);
 
@@ -151,19 +164,23 @@ module qt_expander (
     // An operation is issued only when the crossbar pair queue can still hold
     // it and every operation ahead of it in the map stages. A replay is issued
     // under the same limit, so the queue never needs room reserved for it.
-    logic stage_any;
-    logic stage_lookup;
-    logic read_any;
-    logic read_lookup;
-    logic sweeping;
-    logic issue_open;
+    // The issue flag is registered: the next cycle's lookup and read stages
+    // hold what issues now and what is in the lookup stage now. The map keeps
+    // a copy of it and of the replay flag, to take its replays by itself.
+    logic       stage_any;
+    logic       stage_lookup;
+    logic       read_lookup;
+    logic       sweeping;
+    logic       issue_open;
+    logic       replay_valid;
+    logic       replay_take;
+    logic [3:0] replay_bank;
+    logic       issuing;
 
     assign stage_any = |lookup_valid;
     assign stage_lookup = lookup_valid[1] | (lookup_valid[0] & ~lookup_bind);
-    assign read_any = |read_valid;
     assign read_lookup = read_valid[1] | (read_valid[0] & ~read_bind);
 
-    assign issue_open = ~sweeping & ({2'd0, stage_any} + {2'd0, read_any} < pair_space);
 
     // PAIR PICK
 
@@ -222,6 +239,7 @@ module qt_expander (
     logic       head_command;
     logic [1:0] head_kind;
     logic       lookups_settled;
+    logic       settled_seen;
     logic       map_write_go;
     logic       bind_go;
     logic       counter_read_go;
@@ -229,16 +247,26 @@ module qt_expander (
 
     assign head_command = occupied[0] && window[0].kind != KIND_ENTRY;
     assign head_kind = window[0].kind;
-    assign lookups_settled = ~sweeping & ~stage_lookup & ~read_lookup & ~replay_valid;
+    assign lookups_settled = ~sweeping & ~stage_lookup & ~read_lookup & ~replay_staged & ~replay_valid;
 
-    assign map_write_go = head_command && head_kind == KIND_MAP_WRITE && lookups_settled;
-    assign bind_go = head_command && head_kind == KIND_BIND && lookups_settled && issue_open;
-    assign counter_read_go = head_command && head_kind == KIND_COUNTER_READ && lookups_settled && !stage_any && !read_any && crossbar_drained && !counters_busy;
+    // COUNTER READ
+
+    // The crossbar's drained flag, registered again here, and the replay
+    // queue show a lookup by the fifth cycle after its issue, so a counter
+    // read waits for four cycles without issue before it trusts them. A read
+    // stays pending until the counters report its reply words sent.
+    localparam logic [2:0] READ_QUIET_CYCLES = 3'd4;
+
+    logic [2:0] issue_quiet;                    // cycles since the last issue, saturating
+    logic       counter_read_pending;
+    logic       drained_seen;
+
+    assign map_write_go = head_command && head_kind == KIND_MAP_WRITE && settled_seen;
+    assign bind_go = head_command && head_kind == KIND_BIND && settled_seen && issue_open;
+    assign counter_read_go = head_command && head_kind == KIND_COUNTER_READ && settled_seen && issue_quiet == READ_QUIET_CYCLES && drained_seen && !counter_read_pending;
     assign command_go = map_write_go | bind_go | counter_read_go;
 
-    assign config_done = command_go;
     assign snapshot_take = counter_read_go;
-    assign snapshot_tag = window[0].word[15:0];
 
     // WINDOW UPDATE
 
@@ -268,11 +296,12 @@ module qt_expander (
     slot_t                   skip_slot [WINDOW_SLOTS];
     logic [WINDOW_SLOTS-1:0] from_next;
     logic [WINDOW_SLOTS-1:0] from_skip;
-    logic [WINDOW_SLOTS-1:0] from_first;
-    logic [WINDOW_SLOTS-1:0] from_second;
+    logic [WINDOW_SLOTS-1:0] to_first;
+    logic [WINDOW_SLOTS-1:0] to_second;
 
-    // Each slot takes the next or the one after when older slots leave, and
-    // new items land behind the kept ones.
+    // Each slot takes the next or the one after when older slots leave. The
+    // two free slots behind the kept items take the packed items, and the
+    // count says which of them hold one.
     for (genvar j = 0; j < WINDOW_SLOTS; j++) begin : gen_shift
         if (j + 2 < WINDOW_SLOTS) begin : gen_both
             assign next_slot[j] = window[j+1];
@@ -291,13 +320,13 @@ module qt_expander (
             assign from_skip[j] = 1'b0;
         end
 
-        assign from_first[j] = incoming_valid[0] && kept == 3'(j);
-        assign from_second[j] = incoming_valid[1] && kept + {2'd0, incoming_valid[0]} == 3'(j);
-        assign window_load[j] = from_next[j] | from_skip[j] | from_first[j] | from_second[j];
+        assign to_first[j] = kept == 3'(j);
+        assign to_second[j] = kept + 3'd1 == 3'(j);
+        assign window_load[j] = from_next[j] | from_skip[j] | (to_first[j] & |incoming_valid) | (to_second[j] & &incoming_valid);
         assign window_next[j] = (from_next[j] ? next_slot[j] : '0)
                               | (from_skip[j] ? skip_slot[j] : '0)
-                              | (from_first[j] ? incoming[0] : '0)
-                              | (from_second[j] ? incoming[1] : '0);
+                              | (to_first[j] ? item[0] : '0)
+                              | (to_second[j] ? item[1] : '0);
     end
 
     for (genvar j = 0; j < WINDOW_SLOTS; j++) begin : gen_window
@@ -320,8 +349,12 @@ module qt_expander (
     always_ff @(posedge clk) begin
         if (reset) begin
             occupancy <= 3'd0;
+            occupied <= '0;
         end else begin
             occupancy <= occupancy_next;
+            for (int i = 0; i < WINDOW_SLOTS; i++) begin
+                occupied[i] <= occupancy_next > 3'(i);
+            end
         end
     end
 
@@ -363,6 +396,89 @@ module qt_expander (
                 lane1_next.stamp = lane1_next.stamp | window[i].stamp;
                 lane1_next.word = lane1_next.word | window[i].word;
             end
+        end
+    end
+
+    // REPLAY FLAG
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            replay_valid <= 1'b0;
+        end else begin
+            replay_valid <= replay_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        replay_bank <= replay_bank_next;
+    end
+
+    // ISSUE FLAG
+
+    logic lookup_issuing;
+    logic issue_room_next;
+    logic sweeping_next;
+
+    assign issuing = |lane_issue;
+    assign lookup_issuing = lane_issue[1] | replay_take | (|lane0_pick);
+
+    always_comb begin
+        case ({issuing, stage_any})
+            2'b00: issue_room_next = pair_free_next[0];
+            2'b11: issue_room_next = pair_free_next[2];
+            default: issue_room_next = pair_free_next[1];
+        endcase
+    end
+
+    assign issue_open_next = issue_room_next & ~sweeping_next & ~reset;
+
+    always_ff @(posedge clk) begin
+        issue_open <= issue_open_next;
+    end
+
+    // SETTLED STATE
+
+    // Commands go on the settled state of the cycle before, when no lookup
+    // was issued in it, so that the map's flags stay off the window update.
+    // No lookup can enter the map stages in between, so the state still
+    // holds. Binds are no lookups and can still go every cycle.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            settled_seen <= 1'b0;
+        end else begin
+            settled_seen <= lookups_settled & ~lookup_issuing;
+        end
+    end
+
+    // COUNTER READ STATE
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            issue_quiet <= 3'd0;
+            drained_seen <= 1'b0;
+            counter_read_pending <= 1'b0;
+            config_done <= 1'b0;
+            snapshot_request <= 1'b0;
+        end else begin
+            if (issuing) begin
+                issue_quiet <= 3'd0;
+            end else if (issue_quiet != READ_QUIET_CYCLES) begin
+                issue_quiet <= issue_quiet + 3'd1;
+            end
+            drained_seen <= crossbar_drained;
+            if (counter_read_go) begin
+                counter_read_pending <= 1'b1;
+            end else if (counter_reply_done) begin
+                counter_read_pending <= 1'b0;
+            end
+            config_done <= command_go;
+            snapshot_request <= counter_read_go;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (counter_read_go) begin
+            snapshot_tag <= window[0].word[15:0];
         end
     end
 
@@ -418,15 +534,14 @@ module qt_expander (
 
     logic [10:0] sweep_row;
 
+    assign sweeping_next = reset | (sweeping & sweep_row != 11'd2047);
+
     always_ff @(posedge clk) begin
+        sweeping <= sweeping_next;
         if (reset) begin
-            sweeping <= 1'b1;
             sweep_row <= 11'd0;
         end else if (sweeping) begin
             sweep_row <= sweep_row + 11'd1;
-            if (sweep_row == 11'd2047) begin
-                sweeping <= 1'b0;
-            end
         end
     end
 

@@ -1,8 +1,7 @@
 // Ingress boundary registers, two-beat skid buffer and message framing.
 module qt_ingress (
     input  logic         clk,
-    input  logic         reset,
-    input  logic         reset_ahead,         // the domain reset one cycle before reset
+    input  logic         reset_in,            // the local reset one cycle early
     input  logic         scan_en,
     input  logic         sweep_done,
 
@@ -42,6 +41,14 @@ module qt_ingress (
         logic       counter_read;
         logic [1:0] errors;
     } framing_t;
+
+    // LOCAL RESET
+
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset <= reset_in;
+    end
 
     // BOUNDARY REGISTERS
 
@@ -158,11 +165,13 @@ module qt_ingress (
 
     // Ready is raised only when the skid buffer will be empty, so the two
     // beats that can still arrive before the arbiter sees it fall both fit.
+    // It falls with the early reset, so it is already low in the first cycle
+    // in which the logic behind it is reset.
     always_ff @(posedge clk) begin
         if (reset) begin
             in_ready <= 1'b0;
         end else begin
-            in_ready <= ~reset_ahead & sweep_done & (skid_count_next == 2'd0);
+            in_ready <= ~reset_in & sweep_done & (skid_count_next == 2'd0);
         end
     end
 
@@ -311,9 +320,19 @@ module qt_ingress (
     assign frame_entry = advance ? {second_word.entry, first_word.entry} : 2'b00;
     assign frame_configuration = advance ? {second_word.configuration, first_word.configuration} : 2'b00;
 
-    assign entries_add = {1'b0, frame_entry[0]} + {1'b0, frame_entry[1]};
-    assign quotes_add = {1'b0, frame_quote[0]} + {1'b0, frame_quote[1]};
-    assign errors_add = advance ? ({1'b0, first_word.errors} + {1'b0, second_word.errors}) : 3'd0;
+    // COUNTER EVENTS
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            entries_add <= 2'd0;
+            quotes_add <= 2'd0;
+            errors_add <= 3'd0;
+        end else begin
+            entries_add <= {1'b0, frame_entry[0]} + {1'b0, frame_entry[1]};
+            quotes_add <= {1'b0, frame_quote[0]} + {1'b0, frame_quote[1]};
+            errors_add <= advance ? ({1'b0, first_word.errors} + {1'b0, second_word.errors}) : 3'd0;
+        end
+    end
 
     skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_count == 2'd2 && boundary_valid && !pop));
 

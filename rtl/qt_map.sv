@@ -1,7 +1,7 @@
 // Series map banks, fingerprint compare and the overflow replay buffer.
 module qt_map (
     input  logic         clk,
-    input  logic         reset,
+    input  logic         reset_in,
     input  logic         scan_en,
 
     input  logic [3:0]   map_enable,
@@ -25,26 +25,29 @@ module qt_map (
     output logic         result_present,
     output logic [1:0]   result_valid,
     output logic         result_bind,
-    output logic [23:0]  result_index,
+    output logic [23:0]  result_index,        // index of slot 0, or of the bind
+    output logic [23:0]  result_second,       // index of slot 1
+    output logic [1:0]   result_first,        // slot 0 matched, or a bind: take result_index
     output logic [31:0]  result_stamp,
     output logic [255:0] result_word,
 
-    output logic         replay_valid,
-    output logic [3:0]   replay_bank,
+    output logic         replay_valid_next,
+    output logic [3:0]   replay_bank_next,
     output logic [10:0]  replay_row,
     output logic [5:0]   replay_fingerprint,
     output logic [15:0]  replay_stamp,
     output logic [127:0] replay_word,
-    input  logic         replay_take,
+    input  logic         issue_open_next,
+    output logic         replay_staged,
 
     output logic [1:0]   misses_add,
     output logic [1:0]   replays_add
 );
 
     // Two new lookups a cycle while no replay waits, and one beside a replay,
-    // leave at most four replays pending. Issue stalls at the crossbar add the
-    // two cycles of lookups already in the map stages, so six entries are kept.
-    localparam int REPLAY_SLOTS = 6;
+    // with the three cycles from issue to the replay queue and issue stalls at
+    // the crossbar, leave at most eight replays pending.
+    localparam int REPLAY_SLOTS = 8;
 
     typedef struct packed {
         logic [3:0]   bank;
@@ -61,6 +64,14 @@ module qt_map (
         logic [15:0]  stamp;
         logic [127:0] word;
     } replay_t;
+
+    // LOCAL RESET
+
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset <= reset_in;
+    end
 
     // MAP BANKS
 
@@ -166,7 +177,8 @@ module qt_map (
     logic [1:0]  overflow;
     logic [1:0]  replay;
     logic [1:0]  miss;
-    logic [11:0] found_index [2];
+    logic [1:0]  slot0_found;
+    logic [11:0] first_index [2];
 
     assign lane_secondary = {1'b0, read_secondary};
     assign lane_bind = {1'b0, read_bind};
@@ -184,7 +196,9 @@ module qt_map (
         assign slot1_match = bucket[37] && bucket[36:31] == read_lane[k].fingerprint;
         assign hit[k] = slot0_match | slot1_match;
         assign overflow[k] = bucket[38];
-        assign found_index[k] = slot0_match ? bucket[11:0] : bucket[30:19];
+        assign slot0_found[k] = slot0_match;
+        assign first_index[k] = bucket[11:0];
+        assign result_second[12*k +: 12] = bucket[30:19];
 
         assign replay[k] = read_valid[k] & ~lane_bind[k] & ~lane_secondary[k] & ~hit[k] & overflow[k];
         assign miss[k] = read_valid[k] & ~lane_bind[k] & ~hit[k] & (lane_secondary[k] | ~overflow[k]);
@@ -195,54 +209,119 @@ module qt_map (
 
     assign result_present = |read_valid;
     assign result_bind = read_bind;
-    assign result_index[11:0] = read_bind ? read_bind_index : found_index[0];
-    assign result_index[23:12] = found_index[1];
+    // Both candidate indexes go to the crossbar with the slot 0 match, and the
+    // crossbar chooses as the pair leaves its head. The compare result then
+    // drives only a few flags, because the bank outputs arrive late from the
+    // far end of the column.
+    assign result_index[11:0] = read_bind ? read_bind_index : first_index[0];
+    assign result_index[23:12] = first_index[1];
+    assign result_first = {slot0_found[1], read_bind | slot0_found[0]};
 
-    assign misses_add = {1'b0, miss[0]} + {1'b0, miss[1]};
-    assign replays_add = {1'b0, replay[0]} + {1'b0, replay[1]};
+
+    // REPLAY STAGING
+
+    // A lookup that goes to replay is first registered here, so that the
+    // compare result drives only these flags and not the queue's select.
+    // The lane data is loaded for every primary lookup, whatever its result.
+    replay_t    replay_in [2];
+    logic [1:0] staged_replay;
+    logic [1:0] staged_miss;
+    logic [1:0] staging_clk;
+
+    for (genvar k = 0; k < 2; k++) begin : gen_staging
+        replay_t held;
+
+        qt_clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((read_valid[k] & ~lane_bind[k] & ~lane_secondary[k]) | reset),
+            .test_enable (scan_en),
+            .gated_clk   (staging_clk[k])
+        );
+
+        always_ff @(posedge staging_clk[k]) begin
+            held.bank <= {read_lane[k].bank[1:0], read_lane[k].bank[3:2]};
+            held.row <= read_lane[k].secondary_row;
+            held.fingerprint <= read_lane[k].fingerprint;
+            held.stamp <= read_lane[k].stamp;
+            held.word <= read_lane[k].word;
+        end
+
+        assign replay_in[k] = held;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            staged_replay <= 2'b00;
+            staged_miss <= 2'b00;
+        end else begin
+            staged_replay <= replay;
+            staged_miss <= miss;
+        end
+    end
+
+    assign replay_staged = |staged_replay;
+
+    // COUNTER EVENTS
+
+    // The staging flags are the source registers of the map's counter events.
+    assign misses_add = {1'b0, staged_miss[0]} + {1'b0, staged_miss[1]};
+    assign replays_add = {1'b0, staged_replay[0]} + {1'b0, staged_replay[1]};
 
     // REPLAY BUFFER
 
     // The queue shifts towards slot 0, so the oldest replay always sits in a
     // register and reaches the expander without a read multiplexer.
     replay_t                 replay_slot [REPLAY_SLOTS];
-    replay_t                 replay_in [2];
     replay_t                 first_in;
     replay_t                 slot_above [REPLAY_SLOTS];
     logic [REPLAY_SLOTS-1:0] replay_clk;
     logic [REPLAY_SLOTS-1:0] from_above;
     logic [REPLAY_SLOTS-1:0] from_first;
     logic [REPLAY_SLOTS-1:0] from_second;
-    logic [2:0]              replay_count;
-    logic [2:0]              write_base;
+    logic [3:0]              replay_count;
+    logic [3:0]              write_base;
     logic [1:0]              push_count;
 
-    for (genvar k = 0; k < 2; k++) begin : gen_replay_in
-        assign replay_in[k].bank = {read_lane[k].bank[1:0], read_lane[k].bank[3:2]};
-        assign replay_in[k].row = read_lane[k].secondary_row;
-        assign replay_in[k].fingerprint = read_lane[k].fingerprint;
-        assign replay_in[k].stamp = read_lane[k].stamp;
-        assign replay_in[k].word = read_lane[k].word;
+    // The expander takes the oldest replay when it is valid and the issue is
+    // open. Both flags have copies here, so the take is known beside the
+    // queue. The expander's own copies take the same next values.
+    logic       replay_valid;
+    logic       issue_open;
+    logic       replay_take;
+    logic [3:0] replay_count_next;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            replay_valid <= 1'b0;
+        end else begin
+            replay_valid <= replay_valid_next;
+        end
     end
 
+    always_ff @(posedge clk) begin
+        issue_open <= issue_open_next;
+    end
+
+    assign replay_take = replay_valid & issue_open;
+
     // Lane 0 is the older entry, so it is queued first.
-    assign first_in = replay[0] ? replay_in[0] : replay_in[1];
-    assign push_count = replays_add;
-    assign write_base = replay_count - {2'd0, replay_take};
+    assign first_in = staged_replay[0] ? replay_in[0] : replay_in[1];
+    assign push_count = {1'b0, staged_replay[0]} + {1'b0, staged_replay[1]};
+    assign write_base = replay_count - {3'd0, replay_take};
 
     for (genvar s = 0; s < REPLAY_SLOTS; s++) begin : gen_replay_slot
         replay_t held;
 
         if (s + 1 < REPLAY_SLOTS) begin : gen_above
             assign slot_above[s] = replay_slot[s+1];
-            assign from_above[s] = replay_take && replay_count > 3'(s + 1);
+            assign from_above[s] = replay_take && replay_count > 4'(s + 1);
         end else begin : gen_top
             assign slot_above[s] = '0;
             assign from_above[s] = 1'b0;
         end
 
-        assign from_first[s] = push_count != 2'd0 && write_base == 3'(s);
-        assign from_second[s] = push_count == 2'd2 && write_base + 3'd1 == 3'(s);
+        assign from_first[s] = push_count != 2'd0 && write_base == 4'(s);
+        assign from_second[s] = push_count == 2'd2 && write_base + 4'd1 == 4'(s);
 
         qt_clock_gate u_gate (
             .clk         (clk),
@@ -264,21 +343,29 @@ module qt_map (
         assign replay_slot[s] = held;
     end
 
+    assign replay_count_next = write_base + {2'd0, push_count};
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            replay_count <= 3'd0;
+            replay_count <= 4'd0;
         end else begin
-            replay_count <= write_base + {1'b0, push_count};
+            replay_count <= replay_count_next;
         end
     end
 
-    assign replay_valid = replay_count != 3'd0;
-    assign replay_bank = replay_slot[0].bank;
+    // The expander keeps the valid flag and the bank of the oldest replay in
+    // registers of its own, so that its pick starts from flops beside it.
+    logic [3:0] oldest_bank;
+
+    assign oldest_bank = from_above[0] ? replay_slot[1].bank : from_second[0] ? replay_in[1].bank : first_in.bank;
+    assign replay_valid_next = replay_count_next != 4'd0;
+    assign replay_bank_next = (from_above[0] | from_first[0] | from_second[0] | reset) ? oldest_bank : replay_slot[0].bank;
+
     assign replay_row = replay_slot[0].row;
     assign replay_fingerprint = replay_slot[0].fingerprint;
     assign replay_stamp = replay_slot[0].stamp;
     assign replay_word = replay_slot[0].word;
 
-    replay_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) {1'b0, write_base} + {2'd0, push_count} <= 4'(REPLAY_SLOTS));
+    replay_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) {1'b0, write_base} + {3'd0, push_count} <= 5'(REPLAY_SLOTS));
 
 endmodule

@@ -16,7 +16,7 @@ module qt_slice #(
     // RECORDS
     output logic         record_valid,
     output logic         record_reply,
-    output logic [127:0] record_data,
+    output logic [125:0] record_data,
     input  logic         record_credit,
 
     // QUERIES

@@ -24,7 +24,7 @@ module qt_slice_record (
     // RECORD PORT
     output logic              record_valid,
     output logic              record_reply,
-    output logic [127:0]      record_data,
+    output logic [125:0]      record_data,
     input  logic              record_credit,
 
     output logic              empty
@@ -120,7 +120,7 @@ module qt_slice_record (
         data_register <= output_data;
     end
 
-    assign record_data = {2'b00, data_register};
+    assign record_data = data_register;
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -35,19 +35,47 @@ module qt_top (
 
     // RESET
 
-    // The domain logic takes the reset one cycle after the query side raises
-    // it, so in_ready is already low in the first cycle of reset and no beat
-    // is taken while the logic behind it is being reset.
+    // The clk domain reset reaches the logic through three register stages:
+    // the root beside the query controller, a transit register in the east
+    // region or in the north band, and a local register in every unit. All
+    // branches have the same depth, so every unit leaves reset on one edge.
     logic clk_reset;
-    logic domain_reset;
-    logic sweep_done;
-    logic query_sweep_done;
+    logic domain_reset;                         // root
+    logic east_reset;                           // transit to the counters and the egress
+    logic egress_reset;                         // local register of the egress
+    logic west_reset;                           // transit in the north band to the map and the west
 
     always_ff @(posedge clk) begin
         domain_reset <= clk_reset;
+        east_reset <= domain_reset;
+        egress_reset <= east_reset;
     end
 
-    assign query_sweep_done = sweep_done & ~clk_reset & ~domain_reset;
+    // SWEEP FLAG
+
+    // The sweep flag comes back from the expander through a band register and
+    // one register here. It is masked for five cycles after clk_reset falls,
+    // which covers the three reset stages down to the expander, the flag and
+    // the two stages back, so the query controller never sees a flag from
+    // before the reset.
+    localparam logic [2:0] RESET_ROUND_TRIP = 3'd5;
+
+    logic       sweep_done;
+    logic       band_sweep_done;
+    logic       sweep_done_seen;
+    logic [2:0] reset_settle;
+    logic       query_sweep_done;
+
+    always_ff @(posedge clk) begin
+        sweep_done_seen <= band_sweep_done;
+        if (clk_reset) begin
+            reset_settle <= RESET_ROUND_TRIP;
+        end else if (reset_settle != 3'd0) begin
+            reset_settle <= reset_settle - 3'd1;
+        end
+    end
+
+    assign query_sweep_done = sweep_done_seen & ~clk_reset & (reset_settle == 3'd0);
 
     // INGRESS
 
@@ -68,8 +96,7 @@ module qt_top (
 
     qt_ingress u_ingress (
         .clk                 (clk),
-        .reset               (domain_reset),
-        .reset_ahead         (clk_reset),
+        .reset_in            (west_reset),
         .scan_en             (scan_en),
         .sweep_done          (sweep_done),
         .in_valid            (in_valid),
@@ -94,19 +121,20 @@ module qt_top (
 
     // EXPANDER
 
-    logic         replay_valid;
-    logic [3:0]   replay_bank;
+    logic         replay_valid_next;
+    logic [3:0]   replay_bank_next;
     logic [10:0]  replay_row;
     logic [5:0]   replay_fingerprint;
     logic [15:0]  replay_stamp;
     logic [127:0] replay_word;
-    logic         replay_take;
+    logic         issue_open_next;
     logic [1:0]   read_valid;
     logic         read_bind;
-    logic [2:0]   pair_space;
+    logic [2:0]   pair_free_next;
     logic         drained;
     logic         slices_ready;
-    logic         counters_busy;
+    logic         replay_staged;
+    logic         band_reply_done;
     logic [3:0]   map_enable;
     logic [3:0]   map_write;
     logic [43:0]  map_row;
@@ -121,10 +149,11 @@ module qt_top (
     logic [255:0] lookup_word;
     logic [11:0]  bind_index;
     logic         config_done;
+    logic         snapshot_request;
 
     qt_expander u_expander (
         .clk                  (clk),
-        .reset                (domain_reset),
+        .reset_in             (west_reset),
         .scan_en              (scan_en),
         .frame_data           (frame_data),
         .frame_quote          (frame_quote),
@@ -136,19 +165,20 @@ module qt_top (
         .frame_secondary_row  (frame_secondary_row),
         .window_room          (window_room),
         .sweep_done           (sweep_done),
-        .replay_valid         (replay_valid),
-        .replay_bank          (replay_bank),
+        .replay_valid_next    (replay_valid_next),
+        .replay_bank_next     (replay_bank_next),
         .replay_row           (replay_row),
         .replay_fingerprint   (replay_fingerprint),
         .replay_stamp         (replay_stamp),
         .replay_word          (replay_word),
-        .replay_take          (replay_take),
+        .issue_open_next      (issue_open_next),
+        .replay_staged        (replay_staged),
         .read_valid           (read_valid),
         .read_bind            (read_bind),
-        .pair_space           (pair_space),
+        .pair_free_next       (pair_free_next),
         .crossbar_drained     (drained),
         .slices_ready         (slices_ready),
-        .counters_busy        (counters_busy),
+        .counter_reply_done   (band_reply_done),
         .map_enable           (map_enable),
         .map_write            (map_write),
         .map_row              (map_row),
@@ -164,6 +194,7 @@ module qt_top (
         .bind_index           (bind_index),
         .config_done          (config_done),
         .snapshot_take        (snapshot_take),
+        .snapshot_request     (snapshot_request),
         .snapshot_tag         (snapshot_tag)
     );
 
@@ -173,6 +204,8 @@ module qt_top (
     logic [1:0]   result_valid;
     logic         result_bind;
     logic [23:0]  result_index;
+    logic [23:0]  result_second;
+    logic [1:0]   result_first;
     logic [31:0]  result_stamp;
     logic [255:0] result_word;
     logic [1:0]   misses_add;
@@ -180,7 +213,7 @@ module qt_top (
 
     qt_map u_map (
         .clk                  (clk),
-        .reset                (domain_reset),
+        .reset_in             (west_reset),
         .scan_en              (scan_en),
         .map_enable           (map_enable),
         .map_write            (map_write),
@@ -201,18 +234,34 @@ module qt_top (
         .result_valid         (result_valid),
         .result_bind          (result_bind),
         .result_index         (result_index),
+        .result_second        (result_second),
+        .result_first         (result_first),
         .result_stamp         (result_stamp),
         .result_word          (result_word),
-        .replay_valid         (replay_valid),
-        .replay_bank          (replay_bank),
+        .replay_valid_next    (replay_valid_next),
+        .replay_bank_next     (replay_bank_next),
         .replay_row           (replay_row),
         .replay_fingerprint   (replay_fingerprint),
         .replay_stamp         (replay_stamp),
         .replay_word          (replay_word),
-        .replay_take          (replay_take),
+        .issue_open_next      (issue_open_next),
+        .replay_staged        (replay_staged),
         .misses_add           (misses_add),
         .replays_add          (replays_add)
     );
+
+    // COUNTER EVENTS
+
+    // The events, the counter read and its tag all take one register at
+    // their source and one in the north band on the way to the counters, so
+    // a snapshot counts exactly the events ahead of it in the stream.
+    localparam int EVENT_WIDTH = 29;
+
+    logic [EVENT_WIDTH-1:0] counter_event;
+    logic [EVENT_WIDTH-1:0] band_counter_event;
+    logic                   counter_reply_done;
+
+    assign counter_event = {snapshot_tag, snapshot_request, config_done, replays_add, misses_add, errors_add, quotes_add, entries_add};
 
     // CROSSBAR AND BANDS
 
@@ -239,22 +288,32 @@ module qt_top (
     logic [3:0]   slice_init_done;
 
     qt_xbar #(
-        .SLICE_QUEUE_DEPTH (SLICE_QUEUE_DEPTH)
+        .SLICE_QUEUE_DEPTH (SLICE_QUEUE_DEPTH),
+        .EVENT_WIDTH       (EVENT_WIDTH)
     ) u_xbar (
         .clk                (clk),
-        .reset              (domain_reset),
+        .reset_in           (domain_reset),
+        .west_reset         (west_reset),
         .scan_en            (scan_en),
         .result_present     (result_present),
         .result_valid       (result_valid),
         .result_bind        (result_bind),
         .result_index       (result_index),
+        .result_second      (result_second),
+        .result_first       (result_first),
         .result_stamp       (result_stamp),
         .result_word        (result_word),
-        .pair_space         (pair_space),
+        .pair_free_next     (pair_free_next),
         .drained            (drained),
         .slices_ready       (slices_ready),
-        .snapshot_take      (snapshot_take),
+        .snapshot_request   (snapshot_request),
         .snapshot_tag       (snapshot_tag),
+        .counter_event      (counter_event),
+        .band_counter_event (band_counter_event),
+        .reply_done         (counter_reply_done),
+        .band_reply_done    (band_reply_done),
+        .sweep_done         (sweep_done),
+        .band_sweep_done    (band_sweep_done),
         .query_valid        (query_valid),
         .query_index        (query_index),
         .answer_valid       (answer_valid),
@@ -282,7 +341,7 @@ module qt_top (
 
     logic [3:0]   record_valid;
     logic [3:0]   record_reply;
-    logic [511:0] record_data;
+    logic [503:0] record_data;
     logic [3:0]   record_credit;
 
     qt_slice u_slice0 (
@@ -296,7 +355,7 @@ module qt_top (
         .lane_credit   (slice_lane_credit[1:0]),
         .record_valid  (record_valid[0]),
         .record_reply  (record_reply[0]),
-        .record_data   (record_data[127:0]),
+        .record_data   (record_data[125:0]),
         .record_credit (record_credit[0]),
         .query_valid   (slice_query_valid[0]),
         .query_index   (slice_query_index[9:0]),
@@ -323,7 +382,7 @@ module qt_top (
         .lane_credit   (slice_lane_credit[3:2]),
         .record_valid  (record_valid[1]),
         .record_reply  (record_reply[1]),
-        .record_data   (record_data[255:128]),
+        .record_data   (record_data[251:126]),
         .record_credit (record_credit[1]),
         .query_valid   (slice_query_valid[1]),
         .query_index   (slice_query_index[19:10]),
@@ -350,7 +409,7 @@ module qt_top (
         .lane_credit   (slice_lane_credit[5:4]),
         .record_valid  (record_valid[2]),
         .record_reply  (record_reply[2]),
-        .record_data   (record_data[383:256]),
+        .record_data   (record_data[377:252]),
         .record_credit (record_credit[2]),
         .query_valid   (slice_query_valid[2]),
         .query_index   (slice_query_index[29:20]),
@@ -377,7 +436,7 @@ module qt_top (
         .lane_credit   (slice_lane_credit[7:6]),
         .record_valid  (record_valid[3]),
         .record_reply  (record_reply[3]),
-        .record_data   (record_data[511:384]),
+        .record_data   (record_data[503:378]),
         .record_credit (record_credit[3]),
         .query_valid   (slice_query_valid[3]),
         .query_index   (slice_query_index[39:30]),
@@ -403,17 +462,17 @@ module qt_top (
 
     qt_counters u_counters (
         .clk           (clk),
-        .reset         (domain_reset),
+        .reset_in      (east_reset),
         .scan_en       (scan_en),
-        .entries_add   (entries_add),
-        .quotes_add    (quotes_add),
-        .errors_add    (errors_add),
-        .misses_add    (misses_add),
-        .replays_add   (replays_add),
-        .config_add    (config_done),
-        .snapshot_take (snapshot_take),
-        .snapshot_tag  (snapshot_tag),
-        .busy          (counters_busy),
+        .entries_add   (band_counter_event[1:0]),
+        .quotes_add    (band_counter_event[3:2]),
+        .errors_add    (band_counter_event[6:4]),
+        .misses_add    (band_counter_event[8:7]),
+        .replays_add   (band_counter_event[10:9]),
+        .config_add    (band_counter_event[11]),
+        .snapshot_take (band_counter_event[12]),
+        .snapshot_tag  (band_counter_event[28:13]),
+        .reply_done    (counter_reply_done),
         .counter_valid (counter_valid),
         .counter_data  (counter_data),
         .counter_ready (counter_ready)
@@ -423,7 +482,7 @@ module qt_top (
 
     qt_egress u_egress (
         .clk            (clk),
-        .reset          (domain_reset),
+        .reset          (egress_reset),
         .scan_en        (scan_en),
         .record_valid   (record_valid),
         .record_reply   (record_reply),

@@ -1,46 +1,57 @@
-// Crossbar pair queue, slice credits and the band registers at the slice ports.
+// Crossbar pair queue, slice credits and the band registers at the slice ports and across the die.
 module qt_xbar #(
-    parameter int SLICE_QUEUE_DEPTH = 8
+    parameter int SLICE_QUEUE_DEPTH = 8,
+    parameter int EVENT_WIDTH = 29
 ) (
-    input  logic         clk,
-    input  logic         reset,
-    input  logic         scan_en,
+    input  logic                   clk,
+    input  logic                   reset_in,             // root of the domain reset
+    output logic                   west_reset,           // reset transit to the map and the west units
+    input  logic                   scan_en,
 
-    input  logic         result_present,
-    input  logic [1:0]   result_valid,
-    input  logic         result_bind,
-    input  logic [23:0]  result_index,
-    input  logic [31:0]  result_stamp,
-    input  logic [255:0] result_word,
-    output logic [2:0]   pair_space,
-    output logic         drained,
-    output logic         slices_ready,
+    input  logic                   result_present,
+    input  logic [1:0]             result_valid,
+    input  logic                   result_bind,
+    input  logic [23:0]            result_index,
+    input  logic [23:0]            result_second,
+    input  logic [1:0]             result_first,
+    input  logic [31:0]            result_stamp,
+    input  logic [255:0]           result_word,
+    output logic [2:0]             pair_free_next,       // bit k: at least k+1 pairs free next cycle, sends aside
+    output logic                   drained,
+    output logic                   slices_ready,
 
-    input  logic         snapshot_take,
-    input  logic [15:0]  snapshot_tag,
+    input  logic                   snapshot_request,
+    input  logic [15:0]            snapshot_tag,
 
-    input  logic [3:0]   query_valid,
-    input  logic [39:0]  query_index,
-    output logic [3:0]   answer_valid,
-    output logic [39:0]  answer_index,
-    output logic [511:0] answer_data,
+    input  logic [EVENT_WIDTH-1:0] counter_event,
+    output logic [EVENT_WIDTH-1:0] band_counter_event,
+    input  logic                   reply_done,
+    output logic                   band_reply_done,
+    input  logic                   sweep_done,
+    output logic                   band_sweep_done,
 
-    output logic [3:0]   slice_reset,
-    output logic [7:0]   slice_lane_valid,      // two bits a slice
-    output logic [1:0]   band_bind,             // lane 0 of the north and south band
-    output logic [39:0]  band_index,            // two lanes a band
-    output logic [63:0]  band_stamp,
-    output logic [511:0] band_word,
-    input  logic [7:0]   slice_lane_credit,
-    output logic [3:0]   slice_query_valid,
-    output logic [39:0]  slice_query_index,
-    input  logic [3:0]   slice_answer_valid,
-    input  logic [39:0]  slice_answer_index,
-    input  logic [511:0] slice_answer_data,
-    output logic [1:0]   band_snapshot,
-    output logic [31:0]  band_snapshot_tag,
-    input  logic [3:0]   slice_idle,
-    input  logic [3:0]   slice_init_done
+    input  logic [3:0]             query_valid,
+    input  logic [39:0]            query_index,
+    output logic [3:0]             answer_valid,
+    output logic [39:0]            answer_index,
+    output logic [511:0]           answer_data,
+
+    output logic [3:0]             slice_reset,
+    output logic [7:0]             slice_lane_valid,     // two bits a slice
+    output logic [1:0]             band_bind,            // lane 0 of the north and south band
+    output logic [39:0]            band_index,           // two lanes a band
+    output logic [63:0]            band_stamp,
+    output logic [511:0]           band_word,
+    input  logic [7:0]             slice_lane_credit,
+    output logic [3:0]             slice_query_valid,
+    output logic [39:0]            slice_query_index,
+    input  logic [3:0]             slice_answer_valid,
+    input  logic [39:0]            slice_answer_index,
+    input  logic [511:0]           slice_answer_data,
+    output logic [1:0]             band_snapshot,
+    output logic [31:0]            band_snapshot_tag,
+    input  logic [3:0]             slice_idle,
+    input  logic [3:0]             slice_init_done
 );
 
     // A slice drops its idle register at the edge that takes a lane, and
@@ -48,283 +59,501 @@ module qt_xbar #(
     // cover that with a cycle to spare.
     localparam logic [2:0] SETTLE_CYCLES = 3'd2;
 
-    // Four slots cover the two pairs in the map stages, the pair being issued
-    // and the pair waiting at the head, so a pair can issue every cycle.
-    localparam int PAIR_SLOTS = 4;
+    // The issue limit counts a sent pair for one cycle more, so that it does
+    // not wait for the send decision. Five pairs then cover the two in the
+    // map stages, the pair being issued, the head and the pair just sent, so
+    // a pair can issue every cycle. The head has its own register and four
+    // slots queue behind it.
+    localparam int PAIR_SLOTS = 5;
+    localparam int QUEUE_SLOTS = PAIR_SLOTS - 1;
 
+    // A queued pair keeps both candidate indexes of each lane and the flag
+    // that picks one, and the band registers take the chosen index.
     typedef struct packed {
         logic         binding;
+        logic [1:0]   first;
         logic [11:0]  index0;
+        logic [11:0]  second0;
         logic [11:0]  index1;
+        logic [11:0]  second1;
         logic [15:0]  stamp0;
         logic [15:0]  stamp1;
         logic [127:0] word0;
         logic [127:0] word1;
     } pair_t;
 
+    // The head and the band registers keep the slice-local indexes only.
+    typedef struct packed {
+        logic         binding;
+        logic [1:0]   first;
+        logic [9:0]   index0;
+        logic [9:0]   second0;
+        logic [9:0]   index1;
+        logic [9:0]   second1;
+        logic [15:0]  stamp0;
+        logic [15:0]  stamp1;
+        logic [127:0] word0;
+        logic [127:0] word1;
+    } head_t;
+
+    typedef struct packed {
+        logic         binding;
+        logic [9:0]   index0;
+        logic [9:0]   index1;
+        logic [15:0]  stamp0;
+        logic [15:0]  stamp1;
+        logic [127:0] word0;
+        logic [127:0] word1;
+    } band_t;
+
+    function automatic head_t head_of(input pair_t pair);
+        head_t head;
+        head.binding = pair.binding;
+        head.first = pair.first;
+        head.index0 = pair.index0[9:0];
+        head.second0 = pair.second0[9:0];
+        head.index1 = pair.index1[9:0];
+        head.second1 = pair.second1[9:0];
+        head.stamp0 = pair.stamp0;
+        head.stamp1 = pair.stamp1;
+        head.word0 = pair.word0;
+        head.word1 = pair.word1;
+        return head;
+    endfunction
+
+    // LOCAL RESET
+
+    // The bands hold the transit stage of the domain reset. The column logic
+    // takes its local reset from the north band's transit register.
+    logic       reset;
+    logic [1:0] band_local_reset;
+
+    always_ff @(posedge clk) begin
+        reset <= west_reset;
+    end
+
     // PAIR QUEUE
 
-    pair_t                 pair_slot [PAIR_SLOTS];
-    logic [1:0]            pair_lanes [PAIR_SLOTS];
-    logic [PAIR_SLOTS-1:0] pair_clk;
-    logic [PAIR_SLOTS-1:0] pair_write;
-    logic [1:0]            pair_head;
-    logic [1:0]            pair_tail;
-    logic [2:0]            pair_count;
-    logic                  push;
-    logic                  send;
-    pair_t                 result_pair;
+    head_t                  head;
+    logic [3:0]             head_to [2];         // one-hot slice of each head lane
+    logic                   head_present;
+    logic                   head_clk;
+    pair_t                  queue_slot [QUEUE_SLOTS];
+    logic [1:0]             queue_lanes [QUEUE_SLOTS];
+    logic [QUEUE_SLOTS-1:0] queue_clk;
+    logic [QUEUE_SLOTS-1:0] from_above;
+    logic [QUEUE_SLOTS-1:0] from_result;
+    logic [2:0]             queue_count;         // pairs behind the head
+    logic [2:0]             write_base;
+    logic [2:0]             pair_count;
+    logic                   push;
+    logic                   send;
+    logic                   empty_after;         // nothing is left at the head after this cycle
+    logic                   queue_pop;
+    pair_t                  result_pair;
 
     assign result_pair.binding = result_bind;
+    assign result_pair.first = result_first;
     assign result_pair.index0 = result_index[11:0];
+    assign result_pair.second0 = result_second[11:0];
     assign result_pair.index1 = result_index[23:12];
+    assign result_pair.second1 = result_second[23:12];
     assign result_pair.stamp0 = result_stamp[15:0];
     assign result_pair.stamp1 = result_stamp[31:16];
     assign result_pair.word0 = result_word[127:0];
     assign result_pair.word1 = result_word[255:128];
 
-    // A pair whose lanes all missed or went to replay takes no slot: the tail
-    // does not move, and the slot is written again by the next pair.
-    assign push = |result_valid;
+    // Every pair from the map takes a place, because the queue's controls
+    // must not wait for the compare. A pair whose lanes all missed or went to
+    // replay is dropped when it reaches the head.
+    assign push = result_present;
+    assign empty_after = (queue_count == 3'd0) && (send || !head_present);
+    assign queue_pop = send && queue_count != 3'd0;
+    assign write_base = queue_count - {2'd0, queue_pop};
 
-    for (genvar p = 0; p < PAIR_SLOTS; p++) begin : gen_pair
-        assign pair_write[p] = result_present && pair_tail == 2'(p);
-
-        qt_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (pair_write[p] | reset),
-            .test_enable (scan_en),
-            .gated_clk   (pair_clk[p])
-        );
-
+    // The queue shifts towards slot 0, so the next head always sits in slot 0
+    // and the head register needs only a two-way select. The lane flags of a
+    // slot count only below queue_count, so they need no reset.
+    for (genvar p = 0; p < QUEUE_SLOTS; p++) begin : gen_pair
         pair_t      held;
         logic [1:0] lanes;
 
-        always_ff @(posedge pair_clk[p]) begin
-            held <= result_pair;
+        if (p + 1 < QUEUE_SLOTS) begin : gen_above
+            assign from_above[p] = queue_pop && queue_count > 3'(p + 1);
+        end else begin : gen_top
+            assign from_above[p] = 1'b0;
         end
 
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                lanes <= 2'b00;
-            end else if (pair_write[p]) begin
+        assign from_result[p] = result_present && !empty_after && write_base == 3'(p);
+
+        qt_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (from_above[p] | from_result[p] | reset),
+            .test_enable (scan_en),
+            .gated_clk   (queue_clk[p])
+        );
+
+        if (p + 1 < QUEUE_SLOTS) begin : gen_shift
+            always_ff @(posedge queue_clk[p]) begin
+                held <= from_above[p] ? queue_slot[p+1] : result_pair;
+                lanes <= from_above[p] ? queue_lanes[p+1] : result_valid;
+            end
+        end else begin : gen_last
+            always_ff @(posedge queue_clk[p]) begin
+                held <= result_pair;
                 lanes <= result_valid;
             end
         end
 
-        assign pair_slot[p] = held;
-        assign pair_lanes[p] = lanes;
+        assign queue_slot[p] = held;
+        assign queue_lanes[p] = lanes;
+    end
+
+    // A queue that empties takes the arriving pair into the head. The head's
+    // lane flags count only while head_present is set.
+    qt_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      ((empty_after & result_present) | queue_pop | reset),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head <= empty_after ? head_of(result_pair) : head_of(queue_slot[0]);
+    end
+
+    // The fields that steer the head have a copy of their own, away from the
+    // wide load of the band registers on the head register. Its candidate
+    // slices are kept decoded, and only the late lane and choice flags are
+    // left to apply.
+    typedef struct packed {
+        logic [1:0] lanes;
+        logic [1:0] first;
+        logic [3:0] index0;
+        logic [3:0] second0;
+        logic [3:0] index1;
+        logic [3:0] second1;
+    } steer_t;
+
+    function automatic steer_t steer_of(input logic [1:0] lanes, input logic [1:0] first, input logic [7:0] slices);
+        steer_t steer;
+        steer.lanes = lanes;
+        steer.first = first;
+        steer.index0 = 4'b0001 << slices[1:0];
+        steer.second0 = 4'b0001 << slices[3:2];
+        steer.index1 = 4'b0001 << slices[5:4];
+        steer.second1 = 4'b0001 << slices[7:6];
+        return steer;
+    endfunction
+
+    steer_t head_steer;
+
+    always_ff @(posedge head_clk) begin
+        head_steer <= empty_after
+                    ? steer_of(result_valid, result_first, {result_second[23:22], result_index[23:22], result_second[11:10], result_index[11:10]})
+                    : steer_of(queue_lanes[0], queue_slot[0].first, {queue_slot[0].second1[11:10], queue_slot[0].index1[11:10], queue_slot[0].second0[11:10], queue_slot[0].index0[11:10]});
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            pair_head <= 2'd0;
-            pair_tail <= 2'd0;
-            pair_count <= 3'd0;
-        end else begin
-            if (push) begin
-                pair_tail <= pair_tail + 2'd1;
-            end
-            if (send) begin
-                pair_head <= pair_head + 2'd1;
-            end
-            pair_count <= pair_count + {2'd0, push} - {2'd0, send};
+            head_present <= 1'b0;
+        end else if (empty_after) begin
+            head_present <= push;
+        end else if (send) begin
+            head_present <= 1'b1;
         end
     end
 
-    assign pair_space = 3'(PAIR_SLOTS) - pair_count;
+    // The lane flags and the index choice arrive late from the compare, so
+    // they are registered as they are and decoded here.
+    assign head_to[0] = head_steer.lanes[0] ? (head_steer.first[0] ? head_steer.index0 : head_steer.second0) : 4'd0;
+    assign head_to[1] = head_steer.lanes[1] ? (head_steer.first[1] ? head_steer.index1 : head_steer.second1) : 4'd0;
+
+    // The free count for the expander leaves out this cycle's send.
+    logic [2:0] count_stay;
+    logic [2:0] pair_count_next;
+
+    assign count_stay = pair_count + {2'd0, push};
+    assign pair_count_next = count_stay - {2'd0, send};
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            pair_free_next[k] = count_stay <= 3'(PAIR_SLOTS - 1 - k);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            queue_count <= 3'd0;
+            pair_count <= 3'd0;
+        end else begin
+            queue_count <= write_base + {2'd0, push && !empty_after};
+            pair_count <= pair_count_next;
+        end
+    end
 
     // SLICE CREDITS
 
-    pair_t      head;
-    pair_t      second;
-    logic [1:0] head_lanes;                    // lanes of the head pair, none when empty
-    logic [1:0] head_slice [2];
-    logic [1:0] need [4];
     logic [3:0] credit [4];
+    logic [3:0] credit_some;                    // at least one credit
+    logic [3:0] credit_two;                     // at least two credits
     logic [1:0] credit_returned [4];
     logic [3:0] credit_ok;
 
-    assign head = pair_slot[pair_head];
-    assign second = pair_slot[pair_head + 2'd1];
-
-    // The lanes and slices of the head pair are kept in registers, so the
-    // credit check starts from flops and not from the queue's read
-    // multiplexer. A queue that empties takes the arriving pair, whose lanes
-    // are all clear when nothing is pushed.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            head_lanes <= 2'b00;
-            head_slice[0] <= 2'd0;
-            head_slice[1] <= 2'd0;
-        end else if (pair_count - {2'd0, send} == 3'd0) begin
-            head_lanes <= result_valid;
-            head_slice[0] <= result_index[11:10];
-            head_slice[1] <= result_index[23:22];
-        end else if (send) begin
-            head_lanes <= pair_lanes[pair_head + 2'd1];
-            head_slice[0] <= second.index0[11:10];
-            head_slice[1] <= second.index1[11:10];
-        end
-    end
-
-    // The three possible next counts come from registers alone, so the late
-    // send decision only selects among them.
+    // The three possible next counts and their flags come from registers
+    // alone, so the late send decision only selects among them.
     for (genvar s = 0; s < 4; s++) begin : gen_credit
+        logic       need_one;
+        logic       need_two;
         logic [3:0] credit_base;
         logic [3:0] credit_less_one;
         logic [3:0] credit_less_two;
-        logic [3:0] credit_next;
 
-        assign need[s] = {1'b0, head_lanes[0] && head_slice[0] == 2'(s)} + {1'b0, head_lanes[1] && head_slice[1] == 2'(s)};
-        assign credit_ok[s] = (need[s] == 2'd0) || (need[s] == 2'd1 && credit[s] != 4'd0) || credit[s] >= 4'd2;
+        assign need_one = head_to[0][s] ^ head_to[1][s];
+        assign need_two = head_to[0][s] & head_to[1][s];
+        assign credit_ok[s] = need_two ? credit_two[s] : (!need_one || credit_some[s]);
 
         assign credit_base = credit[s] + {2'd0, credit_returned[s]};
         assign credit_less_one = credit_base - 4'd1;
         assign credit_less_two = credit_base - 4'd2;
 
-        always_comb begin
-            credit_next = credit_base;
-            if (send && need[s] == 2'd1) begin
-                credit_next = credit_less_one;
-            end
-            if (send && need[s] == 2'd2) begin
-                credit_next = credit_less_two;
-            end
-        end
-
         always_ff @(posedge clk) begin
             if (reset) begin
                 credit[s] <= 4'(SLICE_QUEUE_DEPTH);
-                credit_returned[s] <= 2'd0;
+                credit_some[s] <= 1'b1;
+                credit_two[s] <= 1'b1;
+            end else if (send && need_two) begin
+                credit[s] <= credit_less_two;
+                credit_some[s] <= credit_less_two != 4'd0;
+                credit_two[s] <= credit_less_two >= 4'd2;
+            end else if (send && need_one) begin
+                credit[s] <= credit_less_one;
+                credit_some[s] <= credit_less_one != 4'd0;
+                credit_two[s] <= credit_less_one >= 4'd2;
             end else begin
-                credit[s] <= credit_next;
-                credit_returned[s] <= slice_lane_credit[2*s +: 2];
+                credit[s] <= credit_base;
+                credit_some[s] <= credit_base != 4'd0;
+                credit_two[s] <= credit_base >= 4'd2;
             end
         end
     end
 
     // Both lanes of a pair go together or wait together, which keeps the
-    // order of two entries of one series that sit in consecutive pairs.
-    assign send = (head_lanes != 2'b00) && (&credit_ok);
+    // order of two entries of one series that sit in consecutive pairs. A
+    // head without lanes needs no credit and leaves at once.
+    assign send = head_present && (&credit_ok);
 
-    // BAND TRANSIT REGISTERS
+    // BANDS
 
-    pair_t      band_pair [2];
+    band_t      band_pair [2];
+    band_t      head_out;
+    logic [7:0] lane_go;                        // two lanes a slice, sent this cycle
     logic [1:0] band_load;
     logic [1:0] band_clk;
-    logic [1:0] lane_to_band [2];
+    logic [3:0] idle_seen;
+    logic [3:0] init_done_seen;
 
-    for (genvar k = 0; k < 2; k++) begin : gen_lane_band
-        assign lane_to_band[k][0] = head_lanes[k] && !head_slice[k][1];
-        assign lane_to_band[k][1] = head_lanes[k] && head_slice[k][1];
+    // The band registers take the head whenever it holds a lane of their
+    // band, sent or not, so that the late send decision reaches the bands
+    // only as the eight lane flags. A pair that waits is loaded again.
+    for (genvar k = 0; k < 2; k++) begin : gen_lane_go
+        for (genvar t = 0; t < 4; t++) begin : gen_slice
+            assign lane_go[2*t+k] = send && head_to[k][t];
+        end
     end
 
+    assign head_out.binding = head.binding;
+    assign head_out.index0 = head.first[0] ? head.index0 : head.second0;
+    assign head_out.index1 = head.first[1] ? head.index1 : head.second1;
+    assign head_out.stamp0 = head.stamp0;
+    assign head_out.stamp1 = head.stamp1;
+    assign head_out.word0 = head.word0;
+    assign head_out.word1 = head.word1;
+
+    // Every register that meets a slice port stands in the band of its
+    // slice, and band b serves slices 2b and 2b+1.
     for (genvar b = 0; b < 2; b++) begin : gen_band
-        assign band_load[b] = send && (lane_to_band[0][b] || lane_to_band[1][b]);
+        logic       reset_transit;
+        logic       band_reset;
+        band_t     held;
+        logic [3:0] lane_valid;                 // two lanes for each slice of the band
+        logic [1:0] slice_reset_held;
+        logic [1:0] query_valid_held;
+        logic [9:0] query_index_held [2];
+        logic [1:0] credit_held [2];
+        logic [1:0] idle_held;
+        logic [1:0] init_done_held;
+        logic       snapshot_held;
+        logic [15:0] snapshot_tag_held;
+
+        // Reset transit and local reset of the band
+        always_ff @(posedge clk) begin
+            reset_transit <= reset_in;
+            band_reset <= reset_transit;
+            slice_reset_held <= {2{band_reset}};
+        end
+
+        assign band_local_reset[b] = band_reset;
+        assign slice_reset[2*b +: 2] = slice_reset_held;
+
+        // Lane registers
+        assign band_load[b] = head_present && (|head_to[0][2*b +: 2] || |head_to[1][2*b +: 2]);
 
         qt_clock_gate u_gate (
             .clk         (clk),
-            .enable      (band_load[b] | reset),
+            .enable      (band_load[b] | band_reset),
             .test_enable (scan_en),
             .gated_clk   (band_clk[b])
         );
 
-        pair_t held;
-
         always_ff @(posedge band_clk[b]) begin
-            held <= head;
+            held <= head_out;
         end
 
         assign band_pair[b] = held;
 
         assign band_bind[b] = band_pair[b].binding;
-        assign band_index[20*b +: 10] = band_pair[b].index0[9:0];
-        assign band_index[20*b+10 +: 10] = band_pair[b].index1[9:0];
+        assign band_index[20*b +: 10] = band_pair[b].index0;
+        assign band_index[20*b+10 +: 10] = band_pair[b].index1;
         assign band_stamp[32*b +: 16] = band_pair[b].stamp0;
         assign band_stamp[32*b+16 +: 16] = band_pair[b].stamp1;
         assign band_word[256*b +: 128] = band_pair[b].word0;
         assign band_word[256*b+128 +: 128] = band_pair[b].word1;
-    end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            slice_lane_valid <= 8'd0;
-        end else begin
-            for (int s = 0; s < 4; s++) begin
-                for (int k = 0; k < 2; k++) begin
-                    slice_lane_valid[2*s+k] <= send && head_lanes[k] && head_slice[k] == 2'(s);
-                end
+        always_ff @(posedge clk) begin
+            if (band_reset) begin
+                lane_valid <= 4'd0;
+            end else begin
+                lane_valid <= lane_go[4*b +: 4];
             end
+        end
+
+        assign slice_lane_valid[4*b +: 4] = lane_valid;
+
+        // Credits and status from the slices
+        always_ff @(posedge clk) begin
+            if (band_reset) begin
+                credit_held[0] <= 2'd0;
+                credit_held[1] <= 2'd0;
+                idle_held <= 2'd0;
+                init_done_held <= 2'd0;
+            end else begin
+                credit_held[0] <= slice_lane_credit[4*b +: 2];
+                credit_held[1] <= slice_lane_credit[4*b+2 +: 2];
+                idle_held <= slice_idle[2*b +: 2];
+                init_done_held <= slice_init_done[2*b +: 2];
+            end
+        end
+
+        assign credit_returned[2*b] = credit_held[0];
+        assign credit_returned[2*b+1] = credit_held[1];
+        assign idle_seen[2*b +: 2] = idle_held;
+        assign init_done_seen[2*b +: 2] = init_done_held;
+
+        // Counter snapshot
+        always_ff @(posedge clk) begin
+            if (band_reset) begin
+                snapshot_held <= 1'b0;
+            end else begin
+                snapshot_held <= snapshot_request;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            snapshot_tag_held <= snapshot_tag;
+        end
+
+        assign band_snapshot[b] = snapshot_held;
+        assign band_snapshot_tag[16*b +: 16] = snapshot_tag_held;
+
+        // Queries
+        always_ff @(posedge clk) begin
+            if (band_reset) begin
+                query_valid_held <= 2'd0;
+            end else begin
+                query_valid_held <= query_valid[2*b +: 2];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            query_index_held[0] <= query_index[20*b +: 10];
+            query_index_held[1] <= query_index[20*b+10 +: 10];
+        end
+
+        assign slice_query_valid[2*b +: 2] = query_valid_held;
+        assign slice_query_index[20*b +: 10] = query_index_held[0];
+        assign slice_query_index[20*b+10 +: 10] = query_index_held[1];
+
+        // The north band also carries the signals between the west and the
+        // east region, which have no other way round the slice block.
+        if (b == 0) begin : gen_north
+            logic [EVENT_WIDTH-1:0] event_held;
+            logic                   reply_done_held;
+            logic                   sweep_done_held;
+
+            always_ff @(posedge clk) begin
+                event_held <= counter_event;
+                reply_done_held <= reply_done;
+                sweep_done_held <= sweep_done;
+            end
+
+            assign west_reset = reset_transit;
+            assign band_counter_event = event_held;
+            assign band_reply_done = reply_done_held;
+            assign band_sweep_done = sweep_done_held;
         end
     end
 
     // SLICE CONTROL
 
-    logic [3:0] idle_seen;
-    logic [3:0] init_done_seen;
     logic [2:0] quiet;
 
     always_ff @(posedge clk) begin
-        slice_reset <= {4{reset}};
-        band_snapshot_tag <= {2{snapshot_tag}};
-    end
-
-    always_ff @(posedge clk) begin
         if (reset) begin
-            band_snapshot <= 2'b00;
-            idle_seen <= 4'd0;
-            init_done_seen <= 4'd0;
             quiet <= 3'd0;
+            drained <= 1'b0;
         end else begin
-            band_snapshot <= {2{snapshot_take}};
-            idle_seen <= slice_idle;
-            init_done_seen <= slice_init_done;
             if (slice_lane_valid != 8'd0) begin
                 quiet <= 3'd0;
             end else if (quiet != SETTLE_CYCLES) begin
                 quiet <= quiet + 3'd1;
             end
+            drained <= (pair_count == 3'd0) && (slice_lane_valid == 8'd0) && (quiet == SETTLE_CYCLES) && (&idle_seen);
         end
     end
 
     assign slices_ready = &init_done_seen;
-    assign drained = (pair_count == 3'd0) && (slice_lane_valid == 8'd0) && (quiet == SETTLE_CYCLES) && (&idle_seen);
 
-    // QUERY TRANSIT REGISTERS
+    // ANSWER TRANSIT REGISTERS
 
-    logic [3:0] answer_clk;
-
-    always_ff @(posedge clk) begin
-        slice_query_index <= query_index;
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            slice_query_valid <= 4'd0;
-            answer_valid <= 4'd0;
-        end else begin
-            slice_query_valid <= query_valid;
-            answer_valid <= slice_answer_valid;
-        end
-    end
-
+    // The answer registers of a slice stand in its band as well.
     for (genvar s = 0; s < 4; s++) begin : gen_answer
-        qt_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (slice_answer_valid[s] | reset),
-            .test_enable (scan_en),
-            .gated_clk   (answer_clk[s])
-        );
-
+        logic         answer_clk;
+        logic         held_valid;
         logic [9:0]   held_index;
         logic [127:0] held_data;
 
-        always_ff @(posedge answer_clk[s]) begin
+        always_ff @(posedge clk) begin
+            if (band_local_reset[s/2]) begin
+                held_valid <= 1'b0;
+            end else begin
+                held_valid <= slice_answer_valid[s];
+            end
+        end
+
+        qt_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (slice_answer_valid[s] | band_local_reset[s/2]),
+            .test_enable (scan_en),
+            .gated_clk   (answer_clk)
+        );
+
+        always_ff @(posedge answer_clk) begin
             held_index <= slice_answer_index[10*s +: 10];
             held_data <= slice_answer_data[128*s +: 128];
         end
 
+        assign answer_valid[s] = held_valid;
         assign answer_index[10*s +: 10] = held_index;
         assign answer_data[128*s +: 128] = held_data;
     end
