@@ -76,17 +76,76 @@ $(eval $(call layout_stage,floorplan,synth))
 $(eval $(call layout_stage,pdn,floorplan))
 $(eval $(call layout_stage,place,pdn))
 
+# CLOCK TREE AND ROUTING
+# Both stages repair setup at the slow corner and hold at the fast one, so
+# their sessions load the two corners. The routed slice is written under the
+# hand-off names final.odb, final.def and final.v, which later steps read when
+# they are given the stage route.
+.PHONY: qt_slice-cts qt_slice-route
+qt_slice-cts: qt_slice-place
+	$(call run_stage,qt_slice,cts,\
+	    $(BUILD_ROOT)/qt_slice/place.md5 flow/qt_slice/cts.tcl $(call flow_inputs,qt_slice),\
+	    env $(call stage_env,qt_slice) CORNERS="slow fast" $(LAYOUT) flow/qt_slice/cts.tcl)
+qt_slice-route: qt_slice-cts
+	$(call run_stage,qt_slice,route,\
+	    $(BUILD_ROOT)/qt_slice/cts.md5 flow/qt_slice/route.tcl $(call flow_inputs,qt_slice),\
+	    env $(call stage_env,qt_slice) CORNERS="slow fast" $(LAYOUT) flow/qt_slice/route.tcl)
+stage_database = $(if $(filter route,$(1)),final,$(1))
+
+# SLICE GDS
+# KLayout streams the routed DEF with the platform's layer map and merges the
+# cells' own layouts. The platform has no layout for its SRAM macros.
+SLICE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+.PHONY: qt_slice-gds
+qt_slice-gds: qt_slice-route
+	$(call run_stage,qt_slice,gds,\
+	    $(BUILD_ROOT)/qt_slice/route.md5 scripts/stream_gds.py,\
+	    klayout -zz -r scripts/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd top=qt_slice \
+	        -rd def_file=$(BUILD_ROOT)/qt_slice/final.def -rd out_file=$(BUILD_ROOT)/qt_slice/final.gds \
+	        -rd lefs="$(SLICE_LEFS)" -rd gds="$(CELL_GDS)")
+
+# SLICE PICTURE
+# The committed picture of the routed slice, about 770 pixels wide and cut
+# to 64 colours, which keeps it near 130 kB.
+.PHONY: qt_slice-image
+qt_slice-image: qt_slice-route
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LEVEL=qt_slice BUILD_ROOT=$(BUILD_ROOT) STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESOLUTION=0.18 openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD_ROOT)/qt_slice/logs/image.log 2>&1
+	convert $(BUILD_ROOT)/qt_slice/reports/final.png -colors 64 PNG8:doc/images/qt_slice.png
+
+# SCAN SHIFT SIMULATION
+# A pattern is shifted through every chain of the routed netlist, and must
+# leave each chain after exactly its length in flops, as the stitching
+# reported it. The kit's cell models exist for the regular threshold only, so
+# a copy is renamed to each flavour in use.
+SCAN_NETLIST ?= $(BUILD_ROOT)/qt_slice/final.v
+SCAN_DIR := $(BUILD_ROOT)/qt_slice/scan_shift
+.PHONY: qt_slice-scan
+qt_slice-scan: qt_slice-route
+	@mkdir -p $(SCAN_DIR)
+	@for vt in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v > $(SCAN_DIR)/cells_$$vt.v; \
+	done
+	@lengths=$$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(BUILD_ROOT)/qt_slice/reports/scan_chains.txt); \
+	$(SIMULATE_GATES) --top qt_slice_scan_tb $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tb/models/fakeram_256x128.sv \
+	    $(SCAN_NETLIST) tests/scan/qt_slice_scan_tb.sv $$lengths > $(SCAN_DIR)/scan.log 2>&1 \
+	    || { grep -m 12 "scan shift\|rror" $(SCAN_DIR)/scan.log; echo "qt_slice scan shift: failed, log in $(SCAN_DIR)/scan.log"; exit 1; }
+	@grep "^scan shift" $(SCAN_DIR)/scan.log
+
 # SLICE VIEWS
 # One session for each corner, because a session with several corners writes
 # the slow clock-to-output into every view.
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= route
 ABSTRACT_TARGETS := $(addprefix qt_slice-abstract-,slow typical fast)
 .PHONY: qt_slice-abstract $(ABSTRACT_TARGETS)
 qt_slice-abstract: $(ABSTRACT_TARGETS)
 $(ABSTRACT_TARGETS): qt_slice-abstract-%: qt_slice-$(ABSTRACT_STAGE)
 	$(call run_stage,qt_slice,abstract_$*,\
 	    $(BUILD_ROOT)/qt_slice/$(ABSTRACT_STAGE).md5 flow/qt_slice/abstract.tcl $(call flow_inputs,qt_slice),\
-	    env $(call stage_env,qt_slice) STAGE=$(ABSTRACT_STAGE) CORNER=$* NO_DRIVERS=1 \
+	    env $(call stage_env,qt_slice) STAGE=$(call stage_database,$(ABSTRACT_STAGE)) CORNER=$* NO_DRIVERS=1 \
 	        $(LAYOUT) flow/qt_slice/abstract.tcl)
 
 # EQUIVALENCE
@@ -96,7 +155,7 @@ EQUIV_TARGETS := $(addsuffix -equiv,$(LEVELS))
 .PHONY: $(EQUIV_TARGETS)
 $(EQUIV_TARGETS): %-equiv: %-$(EQUIV_STAGE)
 	@echo "$* equivalence of the $(EQUIV_STAGE) netlist: log in $(BUILD_ROOT)/$*/logs/equiv.log"
-	@env $(call stage_env,$*) STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(BUILD_ROOT)/$*/$(EQUIV_STAGE)_equiv.v \
+	@env $(call stage_env,$*) STAGE=$(call stage_database,$(EQUIV_STAGE)) EQUIV_NETLIST=$(BUILD_ROOT)/$*/$(EQUIV_STAGE)_equiv.v \
 	    $(LAYOUT) flow/common/equiv_netlist.tcl > $(BUILD_ROOT)/$*/logs/equiv_netlist.log 2>&1
 	@( $(call prove_equivalence,$*,$(REAL_BUILD_ROOT)/$*/equiv,$(REAL_BUILD_ROOT)/$*/$(EQUIV_STAGE)_equiv.v,\
 	    $(abspath $(call design_files,$*)),$(REAL_BUILD_ROOT)/$*/synth_stages,$($*_CLOCKS),\
@@ -113,3 +172,19 @@ ci-flow: qt_slice-place
 	    > $(BUILD_ROOT)/qt_slice/logs/check_layout.log 2>&1 || { cat $(BUILD_ROOT)/qt_slice/logs/check_layout.log; exit 1; }
 	@grep -h "^layout check" $(BUILD_ROOT)/qt_slice/logs/check_layout.log
 	$(MAKE) qt_slice-equiv EQUIV_STAGE=place
+
+# FOUR-STATE CHECK
+# qt_top starts from unknown registers; no control output may stay unknown
+# once reset has acted, with the clock gates in.
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(BUILD_ROOT)/xcheck
+	@$(SIMULATE) --top qt_xcheck_tb $(sort $(wildcard rtl/*.sv)) $(wildcard tb/models/*.sv) tb/qt_xcheck_tb.sv \
+	    > $(BUILD_ROOT)/xcheck/xcheck.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/xcheck/xcheck.log; exit 1; }
+	@grep "^xcheck: PASS" $(BUILD_ROOT)/xcheck/xcheck.log
+
+# CI
+# Every check that runs on a landing; the last line counts the steps.
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -23,9 +23,9 @@ plan.
        assumed. With the spare cycles spent on transit registers it breaks 17
        cycles without any contention.
      - serious
-     - The stage plan counts the replay: 12 cycles from the primary bucket, 15
-       from the secondary. The registered miss of finding 2 makes the third
-       cycle.
+     - The stage plan counts the replay: 12 cycles from the primary bucket, 16
+       from the secondary. The registered miss of finding 2 and a staging
+       register added for placed timing make the extra cycles.
      - ``latency`` (measures a secondary-bucket series)
    * - 2
      - An entry misses its primary while the expander has already issued the

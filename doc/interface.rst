@@ -628,7 +628,7 @@ Latency and throughput
 ----------------------
 
 * Entry to change record, with no contention and ``out_ready`` high: 12 cycles
-  for an entry that finds its index in the primary bucket and 15 for one that
+  for an entry that finds its index in the primary bucket and 16 for one that
   replays. The requirement is at most 17. The bench measures it as the number of
   ``clk`` edges from the transfer of the entry's beat on ``in_`` to the transfer
   of its record on ``out_``.
@@ -669,8 +669,10 @@ Stage plan (cycle at whose end the entry is registered):
    * - 12
      - transferred on ``out_``
 
-A replay is registered at the end of cycle 4, picked in cycle 5, read in 6 and
-compared in 7, three cycles after the primary path.
+A lookup that replays is staged at the end of cycle 4, picked in cycle 6, read
+in 7 and compared in 8, four cycles after the primary path. The staging
+register keeps the map bank's read data away from the replay select, which
+fans out to every replay slot.
 
 Resets
 ------

@@ -259,20 +259,22 @@ Latency
 
 From the stage plan, an entry that finds its index in its primary bucket has
 its record transferred on ``out_`` 12 cycles after its beat. An entry that
-replays has its miss registered at the end of cycle 4. The replay is picked in
-cycle 5, read in cycle 6 and compared in cycle 7, three cycles after the
-primary compare, and all later stages move by three.
+replays has its miss staged in a register at the end of cycle 4. The replay
+is picked in cycle 6, read in cycle 7 and compared in cycle 8, four cycles
+after the primary compare, and all later stages move by four. The staging
+register was added after the first top placement, where the read data, the
+compare and the select of a replay slot missed the cycle by 240 ps.
 
 ============================ ======= =========== ======
 path                         cycles  requirement margin
 ============================ ======= =========== ======
 primary bucket               12      at most 17  5
-secondary bucket (replay)    15      at most 17  2
+secondary bucket (replay)    16      at most 17  1
 ============================ ======= =========== ======
 
 The latency run measures a series in its secondary bucket. A transit register
 added later on a long wire moves both figures and must be written into the
-interface. The replay path has room for two.
+interface. The replay path has room for one more.
 
 Clocks and resets
 -----------------

@@ -9,6 +9,15 @@ gds = "build/qt_slice/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The top drives every slice input from a register and captures every slice
+# output in one, so each side of a slice port gets 40% of the cycle.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qt_slice_func.sdc", "constraints/qt_slice_drivers.sdc"]

@@ -19,6 +19,33 @@ lef = "build/qt_slice/abstract/qt_slice.lef"
 gds = "build/qt_slice/final.gds"
 lib = { slow = "build/qt_slice/abstract/qt_slice_slow.lib", typical = "build/qt_slice/abstract/qt_slice_typical.lib", fast = "build/qt_slice/abstract/qt_slice_fast.lib" }
 
+# The scan ports are quiet in functional mode but keep the shift budget, so
+# the same pins close in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Clock and reset pins are driven like every other pin; the resets are
+# asynchronous and bounded by a maximum delay in place of a budget.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "qclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qt_top_func.sdc", "constraints/qt_top_drivers.sdc"]
