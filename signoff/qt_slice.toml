@@ -9,6 +9,11 @@ gds = "build/qt_slice/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The map banks are not in the slice; the slice's bench is the top's, which
+# needs their model.
+[[macro]]
+name = "fakeram7_2048x39"
+
 # The top drives every slice input from a register and captures every slice
 # output in one, so each side of a slice port gets 40% of the cycle.
 [[timing.port]]
