@@ -43,12 +43,14 @@ set_output_delay {*}$query_clock -max 562.5 $query_outputs
 set_output_delay {*}$query_clock -min 0.0 $query_outputs
 
 # SCAN OUTPUTS
-# The last flop of a chain drives its output in either mode, so the output
-# keeps the shift share of 40% here as well. Chain 11 is the qclk chain.
+# The chain ends carry nothing in functional mode. They keep a clocked path,
+# so the ports keep their hold check, but with the whole cycle, because chains
+# 0 to 7 end in the slices, up to 300 um from the west pins. Shift mode holds
+# them to the 40% budget. Chain 11 is the qclk chain.
 set main_chains [delete_from_list [get_ports scan_out*] [get_ports {scan_out[11]}]]
-set_output_delay {*}$main_clock -max 355.556 $main_chains
+set_output_delay {*}$main_clock -max 0.0 $main_chains
 set_output_delay {*}$main_clock -min 0.0 $main_chains
-set_output_delay {*}$query_clock -max 500.0 [get_ports scan_out[11]]
+set_output_delay {*}$query_clock -max 0.0 [get_ports scan_out[11]]
 set_output_delay {*}$query_clock -min 0.0 [get_ports scan_out[11]]
 
 # CLOCK CROSSINGS

@@ -42,6 +42,8 @@ module qt_egress (
         logic                             buffer_pop;
         logic [SLOTS-1:0][WORD_WIDTH-1:0] slots;
         logic [WORD_WIDTH-1:0]            oldest_word;
+        logic                             stored;         // count is nonzero
+        logic [2:0]                       next_count;
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -66,13 +68,13 @@ module qt_egress (
         // buffer empty, straight from the transit register. The slice number
         // goes in here, as index bits [127:126] of a record or source bits
         // [127:124] of a reply word, which the slice sends as zero.
-        assign oldest_word = (count != '0) ? slots[read_pointer] : transit_word;
-        assign candidate_valid[slice] = (count != '0) || transit_valid;
+        assign oldest_word = stored ? slots[read_pointer] : transit_word;
+        assign candidate_valid[slice] = stored || transit_valid;
         assign candidate_word[slice] = oldest_word[126] ? {1'b1, 4'(slice + 1), oldest_word[123:0]}
                                                         : {1'b0, 2'(slice), oldest_word[125:0]};
 
-        assign buffer_pop = taken[slice] && (count != '0);
-        assign buffer_write = transit_valid && !(taken[slice] && (count == '0));
+        assign buffer_pop = taken[slice] && stored;
+        assign buffer_write = transit_valid && !(taken[slice] && !stored);
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -90,11 +92,23 @@ module qt_egress (
             end
         end
 
+        assign next_count = count + 3'(buffer_write) - 3'(buffer_pop);
+
         always_ff @(posedge clk) begin
             if (reset) begin
                 count <= '0;
             end else begin
-                count <= count + 3'(buffer_write) - 3'(buffer_pop);
+                count <= next_count;
+            end
+        end
+
+        // Kept as its own register so that the pick starts from a flop
+        // output and not from a compare of the count.
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                stored <= 1'b0;
+            end else begin
+                stored <= (next_count != '0);
             end
         end
 
@@ -129,64 +143,81 @@ module qt_egress (
     end
 
     // TOP REPLY WORDS
-    assign candidate_valid[SLICES] = counter_valid;
+    // counter_ready is registered, so it follows the pick by one cycle while
+    // the counters still hold the taken word. That word is masked from the
+    // pick in the cycle its ready is high, to avoid sending it twice.
+    assign candidate_valid[SLICES] = counter_valid && !counter_ready;
     assign candidate_word[SLICES] = {1'b1, counter_data};
-    assign counter_ready = taken[SLICES];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            counter_ready <= 1'b0;
+        end else begin
+            counter_ready <= taken[SLICES];
+        end
+    end
 
     // ROUND ROBIN PICK OF TWO WORDS
-    logic [2:0]            next_source;      // first source to look at
-    logic [2:0]            first_source;
-    logic [2:0]            second_source;
-    logic                  first_found;
-    logic                  second_found;
-    logic                  tail_valid;
+    // The valid flags are laid out twice, sources at or above the first one
+    // to look at, then the rest, and the two lowest set bits are the picks.
+    logic [SOURCES-1:0]   start_mask;        // sources at or above the first to look at
+    logic [2*SOURCES-1:0] order;
+    logic [2*SOURCES-1:0] first_order;
+    logic [2*SOURCES-1:0] second_order;
+    logic [SOURCES-1:0]   first_pick;
+    logic [SOURCES-1:0]   second_pick;
+    logic [SOURCES-1:0]   last_pick;
+    logic                 first_found;
+    logic                 second_found;
+    logic                 tail_valid;
 
-    function automatic logic [2:0] source_after(input logic [2:0] source, input logic [2:0] offset);
-        logic [3:0] sum;
-        sum = 4'(source) + 4'(offset);
-        if (sum >= 4'(SOURCES)) begin
-            sum = sum - 4'(SOURCES);
-        end
-        return sum[2:0];
-    endfunction
+    assign order = {candidate_valid & ~start_mask, candidate_valid & start_mask};
 
     always_comb begin
+        first_order = '0;
+        second_order = '0;
         first_found = 1'b0;
         second_found = 1'b0;
-        first_source = next_source;
-        second_source = next_source;
-        for (int offset = 0; offset < SOURCES; offset++) begin
-            if (candidate_valid[source_after(next_source, 3'(offset))]) begin
-                if (!first_found) begin
-                    first_found = 1'b1;
-                    first_source = source_after(next_source, 3'(offset));
-                end else if (!second_found) begin
-                    second_found = 1'b1;
-                    second_source = source_after(next_source, 3'(offset));
-                end
+        for (int position = 0; position < 2 * SOURCES; position++) begin
+            if (order[position] && !first_found) begin
+                first_order[position] = 1'b1;
+                first_found = 1'b1;
+            end else if (order[position] && !second_found) begin
+                second_order[position] = 1'b1;
+                second_found = 1'b1;
             end
         end
     end
+
+    assign first_pick = first_order[SOURCES-1:0] | first_order[2*SOURCES-1:SOURCES];
+    assign second_pick = second_order[SOURCES-1:0] | second_order[2*SOURCES-1:SOURCES];
 
     // The merge sees only the registered occupancy: a free entry exists
     // exactly when the second entry is empty.
     assign beat_push = first_found && !tail_valid;
+    assign taken = beat_push ? (first_pick | second_pick) : '0;
+    assign last_pick = second_found ? second_pick : first_pick;
 
-    always_comb begin
-        taken = '0;
-        if (beat_push) begin
-            taken[first_source] = 1'b1;
-            if (second_found) begin
-                taken[second_source] = 1'b1;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            start_mask <= '1;
+        end else if (beat_push) begin
+            for (int source = 0; source < SOURCES; source++) begin
+                start_mask[source] <= |(last_pick & SOURCES'((1 << source) - 1));
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            next_source <= '0;
-        end else if (beat_push) begin
-            next_source <= source_after(second_found ? second_source : first_source, 3'd1);
+    // MERGED WORDS
+    logic [128:0] first_word;
+    logic [128:0] second_word;
+
+    always_comb begin
+        first_word = '0;
+        second_word = '0;
+        for (int source = 0; source < SOURCES; source++) begin
+            first_word = first_word | ({129{first_pick[source]}} & candidate_word[source]);
+            second_word = second_word | ({129{second_pick[source]}} & candidate_word[source]);
         end
     end
 
@@ -201,12 +232,12 @@ module qt_egress (
     logic         head_clk;
     logic         tail_clk;
 
-    assign beat = {second_found && candidate_word[second_source][128],
-                   first_found && candidate_word[first_source][128],
+    assign beat = {second_word[128],
+                   first_word[128],
                    second_found,
                    first_found,
-                   candidate_word[second_source][127:0],
-                   candidate_word[first_source][127:0]};
+                   second_word[127:0],
+                   first_word[127:0]};
 
     assign head_load = out_valid ? out_ready : beat_push;
     assign tail_load = beat_push && out_valid && !out_ready;

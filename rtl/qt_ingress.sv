@@ -334,6 +334,18 @@ module qt_ingress (
         end
     end
 
-    skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_count == 2'd2 && boundary_valid && !pop));
+    // ASSERTIONS
+    // Judged only once reset has acted: registers start random in gate-level
+    // runs, and a one-bit flag can power up set, so a wide mark that only the
+    // reset loads stands in for it. The mark has no other load.
+    logic [15:0] reset_mark;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_mark <= 16'hc3a5;
+        end
+    end
+
+    skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) (reset_mark === 16'hc3a5) |-> !(skid_count == 2'd2 && boundary_valid && !pop));
 
 endmodule

@@ -366,6 +366,21 @@ module qt_map (
     assign replay_stamp = replay_slot[0].stamp;
     assign replay_word = replay_slot[0].word;
 
-    replay_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) {1'b0, write_base} + {3'd0, push_count} <= 5'(REPLAY_SLOTS));
+    // ASSERTIONS
+    // The check waits for the first reset, because from a random start the
+    // replay count holds any value until then. The mark is sixteen bits wide
+    // because a single flag can start set, and a random start matches this
+    // value once in 65,536. The mark is an antecedent and not part of the
+    // disable, because the disable sees values after the edge, while the
+    // checked values are sampled before it. The mark has no other load.
+    logic [15:0] reset_mark;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_mark <= 16'hc3a5;
+        end
+    end
+
+    replay_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) (reset_mark === 16'hc3a5) |-> {1'b0, write_base} + {3'd0, push_count} <= 5'(REPLAY_SLOTS));
 
 endmodule

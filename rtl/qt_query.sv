@@ -189,7 +189,12 @@ module qt_query (
     for (genvar slice = 0; slice < SLICES; slice++) begin : gen_answer
         logic [2:0]                                write_pointer;
         logic [2:0]                                read_pointer;
+        logic [2:0]                                next_write_pointer;
+        logic [2:0]                                next_read_pointer;
         logic [ANSWER_SLOTS-1:0][ANSWER_WIDTH-1:0] slots;
+
+        assign next_write_pointer = write_pointer + 3'(answer_valid[slice]);
+        assign next_read_pointer = read_pointer + 3'(answer_pop[slice]);
 
         always_ff @(posedge clk) begin
             if (clk_reset) begin
@@ -228,7 +233,15 @@ module qt_query (
             assign slots[slot] = slot_word;
         end
 
-        assign answer_present[slice] = (write_pointer != read_pointer);
+        // The merge starts from this flag and not from a pointer compare.
+        always_ff @(posedge clk) begin
+            if (clk_reset) begin
+                answer_present[slice] <= 1'b0;
+            end else begin
+                answer_present[slice] <= (next_write_pointer != next_read_pointer);
+            end
+        end
+
         assign answer_head[slice] = slots[read_pointer[1:0]];
     end
 
@@ -237,40 +250,57 @@ module qt_query (
     // the full rate of every slice so that the outstanding counts drain.
     logic [3:0]                response_free;
     logic                      response_room;
-    logic [1:0]                last_grant;
+    logic [SLICES-1:0]         start_mask;   // slices at or above the first to look at
+    logic [2*SLICES-1:0]       order;
+    logic [2*SLICES-1:0]       order_pick;
+    logic [SLICES-1:0]         pick;
     logic [SLICES-1:0]         grant;
-    logic [1:0]                grant_slice;
-    logic                      grant_any;
     logic [RESPONSE_WIDTH-1:0] response_word;
 
-    assign response_room = (response_free != '0);
-
-    always_comb begin
-        grant = '0;
-        grant_slice = last_grant;
-        grant_any = 1'b0;
-        for (int offset = 1; offset <= SLICES; offset++) begin
-            if (!grant_any && answer_present[2'(last_grant + offset)]) begin
-                grant_any = 1'b1;
-                grant_slice = 2'(last_grant + offset);
-            end
-        end
-        if (grant_any && clk_open && response_room) begin
-            grant[grant_slice] = 1'b1;
+    // The room flag is registered and leaves out the word written in its
+    // cycle. The free count it misses can only grow meanwhile, because the
+    // read pointer only moves on.
+    always_ff @(posedge clk) begin
+        if (clk_reset) begin
+            response_room <= 1'b0;
+        end else begin
+            response_room <= (response_free > 4'(grant != '0));
         end
     end
 
+    // The present flags are laid out twice, slices at or above the first one
+    // to look at, then the rest, and the lowest set bit is the pick.
+    assign order = {answer_present & ~start_mask, answer_present & start_mask};
+
+    always_comb begin
+        order_pick = '0;
+        for (int position = 2 * SLICES - 1; position >= 0; position--) begin
+            if (order[position]) begin
+                order_pick = (2 * SLICES)'(1 << position);
+            end
+        end
+    end
+
+    assign pick = order_pick[SLICES-1:0] | order_pick[2*SLICES-1:SLICES];
+    assign grant = (clk_open && response_room) ? pick : '0;
     assign answer_pop = clk_open ? grant : answer_present;
 
     always_ff @(posedge clk) begin
         if (clk_reset) begin
-            last_grant <= '0;
+            start_mask <= 4'b1110;
         end else if (grant != '0) begin
-            last_grant <= grant_slice;
+            for (int slice = 0; slice < SLICES; slice++) begin
+                start_mask[slice] <= |(grant & SLICES'((1 << slice) - 1));
+            end
         end
     end
 
-    assign response_word = {grant_slice, answer_head[grant_slice]};
+    always_comb begin
+        response_word = '0;
+        for (int slice = 0; slice < SLICES; slice++) begin
+            response_word = response_word | ({RESPONSE_WIDTH{pick[slice]}} & {2'(slice), answer_head[slice]});
+        end
+    end
 
     // RESPONSE FIFO
     logic                      response_valid;
