@@ -16,7 +16,10 @@ SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
 # SIMULATION
+# Netlists run on the kit's cell models without their timing checks, and
+# those models carry no timescale of their own.
 SIMULATE = poppy sim
+SIMULATE_GATES = poppy sim -nospecify --timescale 1ns/1ps
 
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its own
