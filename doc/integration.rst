@@ -150,6 +150,12 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
 stitched after placement, so the RTL drives ``scan_out`` low, and chain lengths
 come with the netlist.
 
+SDFH has an inverted output only, so every register of a chain inverts the bit
+that it shifts. A bit leaves a chain of n registers inverted when n is odd.
+The slice's two chains are cut to equal lengths (2,167 registers each in the
+current netlist), and ``make qt_slice-scan`` shifts a pattern through both in
+the routed netlist.
+
 Supply
 ------
 

@@ -180,7 +180,7 @@ report_check layers [expr {$settings_ok && !$high_shapes}] \
 
 # SCAN FLOPS
 # Every register is an SDFH scan flop whose enable comes from scan_en, straight
-# or through the buffers and inverter pairs that repair adds.
+# or through the buffers, delay cells and inverter pairs that repair adds.
 proc from_port {net port} {
     set inverted 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -196,7 +196,7 @@ proc from_port {net port} {
         set master [[[$driver getInst] getMaster] getName]
         if {[string match INV* $master]} {
             set inverted [expr {!$inverted}]
-        } elseif {![string match BUF* $master]} {
+        } elseif {![regexp {^(BUF|HB)} $master]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -220,6 +220,78 @@ foreach inst $cells {
 }
 report_check scan [expr {$scan_flops > 0 && ![llength $plain] && ![llength $loose_enable]}] \
     "$scan_flops scan flops, [llength $plain] other storage cells [lrange $plain 0 2], [llength $loose_enable] enables off scan_en"
+
+# CHAINS
+# Each chain runs from its scan input to its scan output through SI and QN
+# pins, with only buffers, delay cells and inverters between flops. Every scan
+# flop lies on one chain, the chains differ in length by one flop at most, and
+# none ends on a synchronizer's first stage.
+proc next_links {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set chain_lengths {}
+set chain_faults {}
+set on_chains 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    while {1} {
+        set links [next_links $net]
+        if {[llength $links] != 1} {
+            lappend chain_faults "chain $index breaks after $length flops ([llength $links] ways on)"
+            break
+        }
+        lassign [lindex $links 0] kind target
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$index\]"} {
+                lappend chain_faults "chain $index ends on $target"
+            }
+            break
+        }
+        incr length
+        set last [$target getName]
+        set net [[$target findITerm QN] getNet]
+        if {$length > $scan_flops} {
+            lappend chain_faults "chain $index loops"
+            break
+        }
+    }
+    foreach pattern $scan_end_excluded {
+        if {[string match $pattern $last]} {
+            lappend chain_faults "chain $index ends on the synchronizer stage $last"
+        }
+    }
+    dict set chain_lengths $index $length
+    incr on_chains $length
+}
+set lengths [dict values $chain_lengths]
+set balanced [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+report_check chains [expr {$balanced && $on_chains == $scan_flops && ![llength $chain_faults]}] \
+    "[llength $lengths] chains of [join $lengths {, }] flops, $on_chains of $scan_flops scan flops on them [lrange $chain_faults 0 2]"
 
 # THRESHOLD VOLTAGE
 set slvt 0

@@ -17,21 +17,30 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 }
 
 # TIMING VIEWS
-# One corner is loaded in a session. The SRAM views exist at the typical
-# corner only and serve every corner, with a larger derate in the SDC.
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_code}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_code}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_code}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_code}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+# One corner is loaded in a session, unless CORNERS names several for the
+# repairs after the clock tree (setup at slow, hold at fast). Views are written
+# only from single-corner sessions. The SRAM views exist at the typical corner
+# only and serve every corner, with a larger derate in the SDC.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_2048x39.lib
-if {$level eq "qt_top"} {
-    read_liberty $::env(BUILD_ROOT)/qt_slice/abstract/qt_slice_$corner.lib
+set lib_dir $platform/lib/NLDM
+foreach corner_name $corners {
+    set corner_code [dict get {slow SS typical TT fast FF} $corner_name]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_code}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_code}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${corner_code}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${corner_code}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+    }
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
+    read_liberty {*}$corner_option $lib_dir/fakeram7_2048x39.lib
+    if {$level eq "qt_top"} {
+        read_liberty {*}$corner_option $::env(BUILD_ROOT)/qt_slice/abstract/qt_slice_$corner_name.lib
+    }
 }
 
 # CELL CHOICE

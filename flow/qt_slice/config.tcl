@@ -17,7 +17,32 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set route_seed 7                ;# router's random choices, fixed so that runs repeat
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PLACEMENT
 set port_buffer BUFx2_ASAP7_75t_L
 set place_density 0.62          ;# target density of the global placement
+
+# SCAN
+# The slice has one clock and stitches its two chains to its own scan pins.
+# The synchronizer wrappers name their first stage meta.
+set scan_chains {clk {0 1}}     ;# chain indexes of each clock port
+set scan_end_excluded {*.meta*} ;# flops that may not end a chain
+
+# CLOCK TREE
+# Port registers must sit within 30 ps of the mean clock arrival at every
+# corner, so the whole tree is held to 25 ps of skew. Sign-off limits the
+# clock pin slew to 60 ps at the typical corner, which a 60 ps aim at the slow
+# corner meets with room.
+set clock_wire_layer M5         ;# clock wires are estimated on M5, where they route
+set clock_max_skew 25.0         ;# ps
+set clock_sink_slew 60.0        ;# ps at register clock pins, slow corner
+
+# TIMING REPAIR
+# Routing costs setup at the slow corner and sign-off extracts afresh, so the
+# repairs keep some slack in hand at both corners.
+set setup_margin 10.0           ;# ps
+set hold_margin 2.0             ;# ps, on top of the 8 ps hold uncertainty
+set routed_hold_margin 2.0      ;# ps, on extracted wires
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
