@@ -1,0 +1,47 @@
+# FLOORPLAN
+set aspect 1.2                  ;# die width over height
+set slice_channel 12.0          ;# um between the slices of the 2 x 2 block
+set band_height 55.0            ;# um of each band between the slice block and the die edge
+set core_margin 1.08            ;# um from die to core on every side, four rows
+set west_width 36.0             ;# um for ingress and expander, west of the map banks
+set map_column 30.0             ;# um of logic between the two columns of map banks
+set map_gap 10.0                ;# um between the map banks and the slice block
+set east_min_width 55.0         ;# um that egress, query and the revision C buffers need
+set slice_grid 0.432            ;# um, the site width and the M5 pitch both divide it
+set slice_halo 4.0              ;# um kept free of rows around the slice block
+set slice_pin_halo 3.0          ;# um kept free of rows along a slice's pin edge
+set bank_halo 2.0               ;# um kept free of rows around each map bank
+set tap_distance 25.0           ;# um between taps in a row, for 30 um to a tap
+set row_min_width 5.0           ;# um, shorter row pieces are dropped
+
+# PINS
+set hor_pin_layer M4
+set ver_pin_layer M5
+set ingress_pin_span 220.0      ;# um of the west edge, centred, for the in_ pins
+set egress_pin_span 100.0       ;# um of the east edge, centred, for the out_ pins
+set pin_corner_margin 4.0       ;# um kept free of pins at each die corner
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.800 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.288 pitch 10.800 offset 2.000}
+set strap_m8 {width 1.600 spacing 1.600 pitch 21.600 offset 4.000}
+set strap_m9 {width 1.600 spacing 1.600 pitch 21.600 offset 4.000}
+set cut_pitch_m6_m7 0.080       ;# um, the deck wants 45 nm between V6 cuts, the LEF only 34
+set cut_pitch_m8_m9 0.114       ;# um, denser V8 arrays fail the GDS wire check
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# PLACEMENT
+set port_buffer BUFx4_ASAP7_75t_L
+set place_density 0.55          ;# target density of the global placement
+set region_density 0.60         ;# unit cells over region area in global placement
+set ingress_region_width 12.0   ;# um from the west core edge
+set egress_region_width 34.0    ;# um from the east core edge
+set query_region_width 22.0     ;# um west of the egress region
+set neighbour_fanout 24         ;# nets with more pins draw no cell into a region
+set port_reach 20.0             ;# um from a region within which a port draws its buffer in
