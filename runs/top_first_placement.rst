@@ -35,3 +35,35 @@ The fix is in the RTL: a registered reset tree with a local reset register for
 each unit and band, registers at both ends of the counter-read handshake, a
 registered compare ahead of the replay select, and a transit stage between the
 pair queue and the band registers.
+
+After the fixes
+---------------
+
+With the reset tree, the registered handshakes, the replay staging register
+and the band registers in place, the remaining misses were inside the egress
+merge (a select net of about 80 loads, -76 ps) and the query's answer drain
+(-54 ps). Both now start from registered masks with one-hot selects. The scan
+chain ends, which carry nothing in functional mode, were held to 40% of the
+cycle there and missed by 81 ps across the die; they now get the whole cycle
+in functional mode and keep the 40% budget in shift mode.
+
+========================== ================ ================
+placed, slow corner        first placement  after the fixes
+========================== ================ ================
+worst setup slack          -1,772 ps        -4.6 ps
+total negative slack       -4,688 ns        -4.6 ps
+top's own cells            34,170           37,787
+replay latency             15 cycles        16 cycles
+========================== ================ ================
+
+The worst path left runs from the query's request FIFO into its count of
+queries outstanding. Placement moves the slack by about 50 ps from run to run,
+so the margin is thin. Hold, the clock tree and routing of the top were not
+run.
+
+.. code-block:: text
+
+   flow checks: constraints, macros and supply pins pass
+   worst slack max -4.6
+   tns max -4.6
+   Design area 86459 um^2 52% utilization.

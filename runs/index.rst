@@ -1,0 +1,76 @@
+Runs
+====
+
+One row a run that decided something. Slack is the setup slack at the slow
+corner (SS) and hold at the fast corner (FF), with 5% OCV, the 10% SRAM derate
+and the specification's uncertainty; at placement the clocks are ideal and the
+wires are estimates. Area is the standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - Slice: first placement (SRAMs flipped)
+     - before e398204
+     - ``qt_slice``, depth 8
+     - placement
+     - +57.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - Slice: first placement (SRAMs facing the logic)
+     - e398204
+     - ``qt_slice``, depth 8
+     - placement
+     - +82.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - Top: first placement
+     - ec8a3e6
+     - ``qt_top``
+     - placement
+     - -1,772
+     - -4,687,823
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - Slice: clock tree and routing
+     - d46c5c1
+     - ``qt_slice``, depth 12
+     - routed, GDS
+     - +90.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,268
+   * - Top: placement after the RTL fixes
+     - 88c4bf2
+     - ``qt_top``
+     - placement
+     - -4.6
+     - -4.6
+     - not timed
+     - not routed
+     - not routed
+     - 8,332 at the floorplan
+
+Records: Slice: first placement, Top: first placement, Slice: clock tree,
+routing and scan (each in this folder). The slice routing figures are from
+sign-off's own groups (``--only slack,electrical,clocks,placement,routing,
+macros,grid``); the others are the flow's own reports.
