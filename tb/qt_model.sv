@@ -160,6 +160,24 @@ package qt_model;
       return -1;
     endfunction
 
+    // Points the slot that a placed series finds first at another index
+    function void move(logic [31:0] id, logic [11:0] index);
+      int address;
+      logic [5:0] print;
+      print = fingerprint(id);
+      address = int'(primary_bucket(id));
+      for (int probe = 0; probe < 2; probe++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (bucket[address][s*19+18] && bucket[address][s*19+12 +: 6] == print) begin
+            bucket[address][s*19 +: 12] = index;
+            touch(address);
+            return;
+          end
+        end
+        address = int'(secondary_bucket(id));
+      end
+    endfunction
+
     // Host view of a lookup, without counters
     function int lookup(logic [31:0] id);
       int address;
@@ -190,6 +208,7 @@ package qt_model;
     logic [127:0] word [10];
     bit           seen [10];
     int           queries_low [4];
+    int           written [4096];     // last state version made by an update before the read
     int           left;
   endclass
 
@@ -229,6 +248,8 @@ package qt_model;
     logic [127:0] version_word [4096][$];
     realtime      version_time [4096][$];
     int           applied_version [4096];
+    int           update_version [4096];
+    int           answered_version [4096];
 
     reply_set     replies [$];
 
@@ -277,6 +298,8 @@ package qt_model;
           version_time[i].push_back(0.0);
         end
         applied_version[i] = 0;
+        update_version[i] = 0;
+        answered_version[i] = 0;
       end
       leftover = 1'b1;
       in_quote = 1'b0;
@@ -393,6 +416,9 @@ package qt_model;
         end
       end
       new_version(index, word, now);
+      if (!shadow && changed != 4'b0000) begin
+        update_version[index] = version_word[index].size() - 1;
+      end
       return WORD_UPDATE;
     endfunction
 
@@ -406,6 +432,9 @@ package qt_model;
         reply.word[2+2*s] = {4'(s+1), 4'd0, 8'd0, tag, updates[s], records[s], alias_drops[s]};
         reply.word[3+2*s] = {4'(s+1), 4'd1, 8'd0, tag, 32'd0, 32'd0, 32'd0};
         reply.queries_low[s] = answers_seen[s];
+      end
+      for (int i = 0; i < 4096; i++) begin
+        reply.written[i] = update_version[i];
       end
       for (int k = 0; k < 10; k++) begin
         reply.seen[k] = 1'b0;
@@ -518,6 +547,13 @@ package qt_model;
             end
           end else if (word != reply.word[k]) begin
             return $sformatf("reply %h, expected %h", word, reply.word[k]);
+          end else if (source > 0 && !leftover) begin
+            // A slice counts an update once it is applied, so its reply shows every earlier update written
+            for (int i = 1024 * (source - 1); i < 1024 * source; i++) begin
+              if (reply.written[i] > applied_version[i]) begin
+                applied_version[i] = reply.written[i];
+              end
+            end
           end
           reply.seen[k] = 1'b1;
           reply.left--;
@@ -541,7 +577,8 @@ package qt_model;
     endfunction
 
     // The answer must be one whole state that the index held after the last one known applied
-    // when the query was taken, and accepted on in_ before the answer left
+    // when the query was taken, and accepted on in_ before the answer left. The state of an index
+    // never goes back, and a slice answers in order, so no answer is older than an earlier one.
     function string check_answer(int index, logic [127:0] data, realtime now);
       int slice;
       int expected_index;
@@ -552,6 +589,9 @@ package qt_model;
       end
       expected_index = query_index[slice][0];
       first = query_floor[slice][0];
+      if (answered_version[index] > first) begin
+        first = answered_version[index];
+      end
       void'(query_index[slice].pop_front());
       void'(query_floor[slice].pop_front());
       queries_owed--;
@@ -561,6 +601,7 @@ package qt_model;
       end
       for (int v = first; v < version_word[index].size() && version_time[index][v] < now; v++) begin
         if (version_word[index][v] == data) begin
+          answered_version[index] = v;
           return "";
         end
       end

@@ -447,6 +447,7 @@ module qt_tb;
   logic [31:0] tracked_ids [$];
   int          index_of [logic [31:0]];
   int          secondary_ids [$];
+  bit          in_secondary [logic [31:0]];
   logic [15:0] next_stamp = 16'h0100;
   logic [15:0] next_tag = 16'h0001;
 
@@ -592,6 +593,7 @@ module qt_tb;
       send_bind(index, id);
       if (where == 1) begin
         secondary_ids.push_back(int'(tracked_ids.size()) - 1);
+        in_secondary[id] = 1'b1;
       end
     end
     return where;
@@ -621,6 +623,7 @@ module qt_tb;
     tracked_ids.delete();
     index_of.delete();
     secondary_ids.delete();
+    in_secondary.delete();
     loader.clear();
     planner.clear();
   endfunction
@@ -843,6 +846,68 @@ module qt_tb;
     if (primary_cycles[0] > 17 || primary_cycles[1] > 17 || other_cycles > 17) begin
       fail("primary bucket entry to record over 17 cycles");
     end
+
+    compare_slices(0);
+    compare_slices(60);
+  endtask
+
+  // One set of series is moved from slice to slice, and each slice gets the same stream of
+  // full-length quotes at full rate. The four slices are identical, so each must take the same
+  // number of cycles to accept the stream, within a small allowance for the top's own paths.
+  task automatic compare_slices(int change_percent);
+    logic [31:0] members [$];
+    logic [31:0] ids [$];
+    logic [63:0] stream_seed;
+    int cycles [4];
+    int updates [4];
+    int fastest;
+    int slowest;
+    while (members.size() < 96) begin
+      void'(track(fresh_id(), 512 + members.size()));
+      members.push_back(tracked_ids[tracked_ids.size() - 1]);
+    end
+    stream_seed = random_state;
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (members[k]) begin
+        loader.move(members[k], 12'(1024 * slice + 512 + k));
+        index_of[members[k]] = 1024 * slice + 512 + k;
+        send_bind(1024 * slice + 512 + k, members[k]);
+      end
+      send_map_updates();
+      wait_drained(DRAIN_LIMIT);
+
+      random_state = stream_seed;
+      for (int q = 0; q < 36; q++) begin
+        ids.delete();
+        for (int k = 0; k < 32; k++) begin
+          ids.push_back(members[random_below(members.size())]);
+        end
+        send_quote(ids, change_percent);
+      end
+      window_updates = 0;
+      window_cycles = 0;
+      window_open = 1'b1;
+      wait_stream_sent(DRAIN_LIMIT);
+      window_open = 1'b0;
+      cycles[slice] = window_cycles;
+      updates[slice] = window_updates;
+      wait_drained(DRAIN_LIMIT);
+    end
+
+    fastest = cycles[0];
+    slowest = cycles[0];
+    for (int slice = 1; slice < 4; slice++) begin
+      fastest = cycles[slice] < fastest ? cycles[slice] : fastest;
+      slowest = cycles[slice] > slowest ? cycles[slice] : slowest;
+    end
+    $display("one slice at full rate, %0d%% changing: %0d updates in %0d, %0d, %0d and %0d cycles",
+             change_percent, updates[0], cycles[0], cycles[1], cycles[2], cycles[3]);
+    if (change_percent == 0) begin
+      $display("FIGURE slice_updates_per_cycle %0.3f", real'(updates[0]) / real'(slowest));
+    end
+    if (slowest > fastest + 4) begin
+      fail($sformatf("slices differ on the same stream: %0d to %0d cycles", fastest, slowest));
+    end
   endtask
 
   function automatic void send_full_slice_traffic(logic [31:0] full_slice [$], logic [31:0] others [$]);
@@ -867,24 +932,29 @@ module qt_tb;
     end
   endfunction
 
-  // Fills the queue of slice 2 with updates whose records can't leave, while the other slices
-  // see only updates that move nothing, so only slice 2 backs up
+  // Fills the queue of one slice with updates whose records can't leave, while the other slices
+  // see only updates that move nothing, so only that slice backs up. Each round takes another slice.
   task automatic run_order_full();
     logic [31:0] full_slice [$];
     logic [31:0] others [$];
-    for (int k = 0; k < 6; k++) begin
-      track_random(1, 2048 + 5 * k);
-      full_slice.push_back(tracked_ids[tracked_ids.size() - 1]);
-    end
-    full_slice.push_back(track_secondary(2100, 3100, 2101));
-    for (int k = 0; k < 6; k++) begin
-      track_random(1, (k % 3) * 1024 + 7 * k + 1);
-      others.push_back(tracked_ids[tracked_ids.size() - 1]);
-    end
-    send_map_updates();
-    wait_drained(DRAIN_LIMIT);
+    int slice;
+    for (int round = 0; round < 4; round++) begin
+      slice = (2 + round) % 4;
+      full_slice.delete();
+      others.delete();
+      for (int k = 0; k < 6; k++) begin
+        track_random(1, 1024 * slice + 5 * k + 64 * round);
+        full_slice.push_back(tracked_ids[tracked_ids.size() - 1]);
+      end
+      full_slice.push_back(track_secondary(1024 * slice + 700 + round, 1024 * ((slice + 1) % 4) + 800 + round,
+                                           1024 * slice + 900 + round));
+      for (int k = 0; k < 6; k++) begin
+        track_random(1, 1024 * ((slice + 1 + k % 3) % 4) + 7 * k + 64 * round + 1);
+        others.push_back(tracked_ids[tracked_ids.size() - 1]);
+      end
+      send_map_updates();
+      wait_drained(DRAIN_LIMIT);
 
-    for (int round = 0; round < 3; round++) begin
       out_ready_percent = 0;
       while (in_ready_low_run < 64) begin
         send_full_slice_traffic(full_slice, others);
@@ -894,7 +964,8 @@ module qt_tb;
         end
       end
       wait_clk(200);
-      $display("round %0d: in_ready low for %0d cycles with out_ready low", round, in_ready_low_run);
+      $display("round %0d: slice %0d held in_ready low for %0d cycles with out_ready low", round, slice,
+               in_ready_low_run);
 
       // Release, then keep the slice close to full with a slow egress
       out_ready_percent = 100;
@@ -975,6 +1046,86 @@ module qt_tb;
       @(posedge clk);
     end
     send_counter_read();
+    wait_drained(DRAIN_LIMIT);
+
+    // Entries that all replay, while records can't leave and the crossbar waits for slice credits
+    for (int round = 0; round < 8; round++) begin
+      out_ready_percent = 0;
+      for (int step = 0; step < 300; step++) begin
+        while (stream_words.size() < 64) begin
+          ids.delete();
+          count = 8 + random_below(25);
+          for (int k = 0; k < count; k++) begin
+            ids.push_back(chance(90) ? busy[random_below(busy.size())] : strays[random_below(strays.size())]);
+          end
+          send_quote(ids, 100);
+        end
+        if (step == 200) begin
+          out_ready_percent = 5 + 10 * round;
+        end
+        @(posedge clk);
+      end
+    end
+    out_ready_percent = 100;
+    send_counter_read();
+    wait_drained(DRAIN_LIMIT);
+
+    // An update stalled at the crossbar head with replays queued behind it. Each trial sends one
+    // more update ahead, so that in some trial the update that stalls is issued beside a replaying
+    // entry and followed by three pairs that all replay.
+    for (int fill = 16; fill < 40; fill++) begin
+      stall_behind_replays(fill % 2, fill, busy);
+    end
+    send_counter_read();
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
+  function automatic logic [31:0] series_on_bank(logic [31:0] pool [$], int slice, int bank, bit secondary);
+    logic [31:0] found [$];
+    foreach (pool[k]) begin
+      if (index_of[pool[k]] >> 10 == slice && int'(primary_bucket(pool[k]) >> 11) == bank
+          && in_secondary.exists(pool[k]) == secondary) begin
+        found.push_back(pool[k]);
+      end
+    end
+    if (found.size() == 0) begin
+      fail($sformatf("no series of slice %0d on map bank %0d", slice, bank));
+      return pool[0];
+    end
+    return found[random_below(found.size())];
+  endfunction
+
+  // Spaced updates that change fields use up the credits of one slice while records can't leave.
+  // The replaying entries change nothing, so no other slice runs out of credits.
+  task automatic stall_behind_replays(int slice, int fill, logic [31:0] busy [$]);
+    logic [31:0] ids [$];
+    out_ready_percent = 0;
+    for (int k = 0; k < fill; k++) begin
+      ids = '{series_on_bank(tracked_ids, slice, k % 2, 1'b0)};
+      send_quote(ids, 100);
+      wait_clk(6);
+    end
+
+    // A map write that changes nothing empties the window, so the next quote is paired as written
+    send_map_write(8191, planner.map_word[8191]);
+    ids.delete();
+    ids.push_back(series_on_bank(busy, 2 + random_below(2), 2, 1'b1));
+    ids.push_back(series_on_bank(tracked_ids, slice, 3, 1'b0));
+    for (int k = 0; k < 6; k++) begin
+      ids.push_back(series_on_bank(busy, 2 + random_below(2), k % 2, 1'b1));
+    end
+    push_word(1'b1, quote_header(ids.size(), next_stamp));
+    next_stamp++;
+    push_word(1'b0, make_entry(ids[0], 0));
+    push_word(1'b0, make_entry(ids[1], 100));
+    for (int k = 2; k < ids.size(); k++) begin
+      push_word(1'b0, make_entry(ids[k], 0));
+    end
+    while ((stream_words.size() > 0 || in_valid) && in_ready_low_run < 40) begin
+      @(posedge clk);
+    end
+    wait_clk(40);
+    out_ready_percent = 100;
     wait_drained(DRAIN_LIMIT);
   endtask
 
@@ -1121,6 +1272,21 @@ module qt_tb;
     wait_drained(DRAIN_LIMIT);
   endtask
 
+  // A quote whose entries all change a series of one slice
+  function automatic void send_slice_burst(int slice, int count);
+    logic [31:0] members [$];
+    logic [31:0] ids [$];
+    foreach (tracked_ids[k]) begin
+      if (index_of[tracked_ids[k]] >> 10 == slice) begin
+        members.push_back(tracked_ids[k]);
+      end
+    end
+    for (int k = 0; k < count; k++) begin
+      ids.push_back(members[random_below(members.size())]);
+    end
+    send_quote(ids, 100);
+  endfunction
+
   // Framing errors, misses, aliases and counter reads, with exact counts checked by the model
   task automatic run_counters();
     logic [31:0] ids [$];
@@ -1176,6 +1342,19 @@ module qt_tb;
       if (stream_words.size() > 64) begin
         wait_clk(16);
       end
+    end
+
+    // Counter reads back to back, right behind a burst of records from one slice
+    wait_drained(DRAIN_LIMIT);
+    single_word_percent = 0;
+    beat_gap_percent = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      send_slice_burst(trial % 4, 8 + random_below(25));
+      for (int k = 0; k < 2 + trial % 3; k++) begin
+        send_counter_read();
+      end
+      out_ready_percent = trial < 8 ? 100 : 60;
+      wait_clk(random_below(40));
     end
 
     // Quiet queries then a read, so that the query counts are exact
