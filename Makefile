@@ -92,6 +92,19 @@ qt_slice-route: qt_slice-cts
 	    env $(call stage_env,qt_slice) CORNERS="slow fast" $(LAYOUT) flow/qt_slice/route.tcl)
 stage_database = $(if $(filter route,$(1)),final,$(1))
 
+# The top's clock tree stage also stitches its scan chains, and times each
+# slice by the slice's own views at both corners.
+TOP_VIEWS := $(addprefix $(BUILD_ROOT)/qt_slice/abstract/,qt_slice.lef qt_slice_slow.lib qt_slice_fast.lib)
+.PHONY: qt_top-cts qt_top-route
+qt_top-cts: qt_top-place
+	$(call run_stage,qt_top,cts,\
+	    $(BUILD_ROOT)/qt_top/place.md5 flow/qt_top/cts.tcl flow/qt_top/clock_report.tcl $(TOP_VIEWS) $(call flow_inputs,qt_top),\
+	    env $(call stage_env,qt_top) CORNERS="slow fast" $(LAYOUT) flow/qt_top/cts.tcl)
+qt_top-route: qt_top-cts
+	$(call run_stage,qt_top,route,\
+	    $(BUILD_ROOT)/qt_top/cts.md5 flow/qt_top/route.tcl flow/qt_top/clock_report.tcl $(TOP_VIEWS) $(call flow_inputs,qt_top),\
+	    env $(call stage_env,qt_top) CORNERS="slow fast" $(LAYOUT) flow/qt_top/route.tcl)
+
 # SLICE GDS
 # KLayout streams the routed DEF with the platform's layer map and merges the
 # cells' own layouts. The platform has no layout for its SRAM macros.
@@ -105,6 +118,19 @@ qt_slice-gds: qt_slice-route
 	    klayout -zz -r scripts/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd top=qt_slice \
 	        -rd def_file=$(BUILD_ROOT)/qt_slice/final.def -rd out_file=$(BUILD_ROOT)/qt_slice/final.gds \
 	        -rd lefs="$(SLICE_LEFS)" -rd gds="$(CELL_GDS)")
+
+# TOP GDS
+# The slices come from their own GDS, which holds the slice's cells as well.
+TOP_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef) \
+    $(abspath $(BUILD_ROOT)/qt_slice/abstract/qt_slice.lef)
+.PHONY: qt_top-gds
+qt_top-gds: qt_top-route qt_slice-gds
+	$(call run_stage,qt_top,gds,\
+	    $(BUILD_ROOT)/qt_top/route.md5 $(BUILD_ROOT)/qt_slice/gds.md5 scripts/stream_gds.py,\
+	    klayout -zz -r scripts/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd top=qt_top \
+	        -rd def_file=$(BUILD_ROOT)/qt_top/final.def -rd out_file=$(BUILD_ROOT)/qt_top/final.gds \
+	        -rd lefs="$(TOP_LEFS)" -rd gds="$(CELL_GDS) $(BUILD_ROOT)/qt_slice/final.gds")
 
 # SLICE PICTURE
 # The committed picture of the routed slice, about 770 pixels wide and cut

@@ -44,13 +44,13 @@ set_output_delay {*}$query_clock -min 0.0 $query_outputs
 
 # SCAN OUTPUTS
 # The chain ends carry nothing in functional mode. They keep a clocked path,
-# so the ports keep their hold check, but with the whole cycle, because chains
-# 0 to 7 end in the slices, up to 300 um from the west pins. Shift mode holds
-# them to the 40% budget. Chain 11 is the qclk chain.
+# so the ports keep their hold check, with 10% of the cycle outside, because
+# chains 0 to 7 end in the slices, up to 300 um from the west pins. Shift mode
+# holds them to the 40% budget. Chain 11 is the qclk chain.
 set main_chains [delete_from_list [get_ports scan_out*] [get_ports {scan_out[11]}]]
-set_output_delay {*}$main_clock -max 0.0 $main_chains
+set_output_delay {*}$main_clock -max 88.889 $main_chains
 set_output_delay {*}$main_clock -min 0.0 $main_chains
-set_output_delay {*}$query_clock -max 0.0 [get_ports scan_out[11]]
+set_output_delay {*}$query_clock -max 125.0 [get_ports scan_out[11]]
 set_output_delay {*}$query_clock -min 0.0 [get_ports scan_out[11]]
 
 # CLOCK CROSSINGS

@@ -144,7 +144,12 @@ plan.
      - No epoch bit. The ``clk`` side drops answers while it is stopped and
        does not release until its count of queries outstanding in the slices
        is zero.
-     - ``reset_q`` (two pulses while a query waits in a slice)
+     - ``reset_q`` (``qrst_n`` at each offset of a query's round trip,
+       including while the query is in a slice, and two pulses back to back).
+       A query leaves its slice within about 13 ``qclk`` cycles, because it
+       takes its bank ahead of new picks, so the bench cannot hold one there
+       across two pulses of the minimum length; a copy of the design that
+       releases without draining was caught by ``reset_q``
    * - 14
      - The top's locked power table names only the 16 mW of the map SRAMs,
        while 80 mW of slice SRAMs and the slice cells flow through the top's

@@ -490,22 +490,39 @@ share is measured by a script of the project.
 Size
 ----
 
-These are planning figures. The measured figures will be added from the first
-synthesis.
+The requirements plan 23,000 cells per slice and 17,000 of the top's own. We
+counted cells at the first synthesis and set ``SLICE_QUEUE_DEPTH`` to 12, the
+end of the accepted range that comes nearest the slice's planned size.
 
-=============================== ===========================================
-item                            planning figure
-=============================== ===========================================
-cells in each slice             23,000
-cells of the top level itself   17,000
-unique cells                    40,000
-placed cells                    4 x 23,000 + 17,000 = 109,000
-SRAM macros                     16 state (256x128) and 4 map (2048x39)
-``SLICE_QUEUE_DEPTH``           8, accepted 6 to 12
-=============================== ===========================================
+=============================== ============== ======================================
+item                            planning       measured (synthesis, commit 4171230)
+=============================== ============== ======================================
+cells in each slice             23,000         14,955 (depth 12), 12,377 at depth 8
+registers in each slice                        4,334
+cells of the top level itself   17,000         37,787, with 15,806 registers
+placed cells in each slice                     17,148 (20,453 routed, with hold cells
+                                               and fillers)
+total at synthesis              109,000        4 x 14,955 + 37,787 = 97,607
+SRAM macros                     20             16 state (256x128) and 4 map (2048x39)
+``SLICE_QUEUE_DEPTH``           8 (6 to 12)    12
+=============================== ============== ======================================
 
-The queue depth moves the slice size most. An entry adds 155 registers and
-its share of the pick and select logic.
+The slice is 35% under its plan even at the deepest queue. Its quote state is
+held in the four SRAMs, and the read-modify-write, forwarding and record paths
+are two lanes wide and 128 bits deep, which the plan costed at about twice
+their size. A queue entry adds about 200 registers with its share of the age
+matrix and select, so the three entries from 9 to 12 add about 2,800 cells.
+
+The top is 122% over its plan. Its registers dominate: the crossbar's pair
+queue and band registers, which carry two 128-bit lanes to both bands
+(about 3,000), the query crossing's answer buffers of four answers for each
+slice (2,208) and the egress's per-slice record buffers of six words
+(3,048), the issue window, the replay queue of eight entries, and the
+registers added for placed timing (the reset tree and the registered
+handshakes, about 1,160). None of them can be cut without losing a function
+or the cycle. The whole design comes to about 90% of the planned 109,000
+cells. The locked sign-off limits plan 46,000 cells for the slice and 34,000
+for the top, twice the requirements' figures; this is listed as an open item.
 
 Revision C and the ECO
 ----------------------

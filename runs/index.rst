@@ -70,7 +70,18 @@ wires are estimates. Area is the standard-cell area without the macros.
      - not routed
      - 8,332 at the floorplan
 
+   * - Top: clock tree
+     - after 4171230
+     - ``qt_top``
+     - clock tree (routing stalled)
+     - +50.4
+     - 0
+     - +5.9
+     - 0 (global)
+     - about 2,488 (stopped)
+     - 87,200 with hold cells
+
 Records: Slice: first placement, Top: first placement, Slice: clock tree,
-routing and scan (each in this folder). The slice routing figures are from
+routing and scan, Top: clock tree and first routing (each in this folder). The slice routing figures are from
 sign-off's own groups (``--only slack,electrical,clocks,placement,routing,
 macros,grid``); the others are the flow's own reports.

@@ -61,14 +61,14 @@ separate macro tree here, so we kept its tree. The clock tree stage now stops
 if an SRAM's clock arrives more than the 25 ps skew limit from the registers'
 mean.
 
-=================================== ===================== ==================
-routed, same margins                SRAMs hung on branches builder's own tree
-=================================== ===================== ==================
-register arrival spread, slow        45.6 ps               17.0 ps
-SRAM arrival from register mean      23 to 29 ps early     1 to 5 ps early
-setup WNS, slow                      +51.4 ps              +81.3 ps
-hold cells                           2,853                 3,191
-=================================== ===================== ==================
+=================================== ======================== ==================
+routed, same margins                SRAMs hung on branches   builder's own tree
+=================================== ======================== ==================
+register arrival spread, slow       45.6 ps                  17.0 ps
+SRAM arrival from register mean     23 to 29 ps early        1 to 5 ps early
+setup WNS, slow                     +51.4 ps                 +81.3 ps
+hold cells                          2,853                    3,191
+=================================== ======================== ==================
 
 The balanced SRAMs cost hold cells on their inputs, which need 50 ps of hold,
 but the register skew sets the port skew, which sign-off holds to 30 ps.

@@ -20,12 +20,12 @@ gds = "build/qt_slice/final.gds"
 lib = { slow = "build/qt_slice/abstract/qt_slice_slow.lib", typical = "build/qt_slice/abstract/qt_slice_typical.lib", fast = "build/qt_slice/abstract/qt_slice_fast.lib" }
 
 # The scan ports are quiet in functional mode. The inputs keep the shift
-# budget; the chain ends get the whole cycle, since they carry nothing there.
+# budget; the chain ends get 90% of the cycle, since they carry nothing there.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 0.0]
+output_pct = [0.0, 10.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

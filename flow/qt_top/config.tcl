@@ -45,3 +45,28 @@ set egress_region_width 34.0    ;# um from the east core edge
 set query_region_width 22.0     ;# um west of the egress region
 set neighbour_fanout 24         ;# nets with more pins draw no cell into a region
 set port_reach 20.0             ;# um from a region within which a port draws its buffer in
+
+# SCAN
+# Chains 0 to 7 run inside the slices, two to a slice, and pass through the
+# top. The top's own flops make chains 8 to 10 on clk and chain 11 on qclk.
+set scan_chains {clk {8 9 10} qclk {11}}
+set scan_end_excluded {*.meta*} ;# synchronizer first stages may not end a chain
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# As in the slice, the port skew limit of 30 ps sets the tree's own. The
+# slices are sinks whose own insertion delay the builder takes from their
+# timing views, so their clock pins are reached that much earlier.
+set clock_wire_layer M5
+set clock_max_skew 25.0         ;# ps
+set clock_sink_slew 60.0        ;# ps at register clock pins, slow corner
+
+# TIMING REPAIR
+set setup_margin 10.0           ;# ps
+set hold_margin 2.0             ;# ps, on top of the 8 ps hold uncertainty
+set routed_hold_margin 2.0      ;# ps, on extracted wires
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING AND FILL
+set route_seed 7                ;# router's random choices, fixed so that runs repeat
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
