@@ -23,8 +23,17 @@ top_cell = layout.cell(top)
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+
+# A hardened block's GDS carries the standard cells again. Each library fills
+# only the cells still empty, as ghost cells, and skips the ones an earlier
+# library filled, which would otherwise get every shape twice.
+skip_filled = pya.LoadLayoutOptions()
+skip_filled.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for library in gds.split():
-    layout.read(library)
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_cell.cell_index() and cell.is_empty():
+            cell.ghost_cell = True
+    layout.read(library, skip_filled)
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
