@@ -80,8 +80,18 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0 (global)
      - about 2,488 (stopped)
      - 87,200 with hold cells
+   * - Top: routing with the slice's pin edge open
+     - 74db658
+     - ``qt_top``
+     - routed, GDS
+     - +2.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 87,556 with hold cells
 
 Records: Slice: first placement, Top: first placement, Slice: clock tree,
-routing and scan, Top: clock tree and first routing (each in this folder). The slice routing figures are from
+routing and scan, Top: clock tree and routing (each in this folder). The slice routing figures are from
 sign-off's own groups (``--only slack,electrical,clocks,placement,routing,
 macros,grid``); the others are the flow's own reports.

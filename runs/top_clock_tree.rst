@@ -1,5 +1,5 @@
-Top: clock tree and first routing
-=================================
+Top: clock tree and routing
+===========================
 
 The placed ``qt_top`` (-4.6 ps at placement) was taken through scan stitching
 and the clock tree by ``make qt_top-cts``. Chains 8 to 10 take the top's clk
@@ -43,7 +43,34 @@ setup at the slow corner and +8.5 ps hold at the fast one by the layout tool's
 own extraction, with 11,391 hold cells in all. That trial is not in the
 repository.
 
-The next step is on the slice side: keep its straps inside the outline, so the
-abstract leaves the pins open, then route the top again. The top GDS merge
-must also skip cells that the slice GDS already carries, since the trial
-stream held every standard cell's shapes twice.
+Slice pin edge
+--------------
+
+We fixed the cause on the slice side. The slice's abstract is now cut back to
+its outline on every layer, and on M5 and M6 it starts 0.3 um above the pin
+edge; the M5 straps that cross that strip are written as obstructions of their
+own. The GDS merge now fills each cell from the first library that has it, so
+the slice's copies of the standard cells no longer double the kit's.
+
+With that abstract the whole top flow ran again from synthesis (the functional
+scan output budget had changed). Routing finished in 118 s:
+
+.. code-block:: text
+
+   slow     setup WNS     2.4 ps  TNS       0.0 ps
+   slow     hold  WNS    24.7 ps  TNS       0.0 ps
+   fast     setup WNS   125.6 ps  TNS       0.0 ps
+   fast     hold  WNS     7.8 ps  TNS       0.0 ps
+   route: 0 DRC markers, 0 antenna violations, 0 wiring faults
+
+======================== ================ ================
+routed top               stalled          after the fix
+======================== ================ ================
+router markers           about 2,488      0
+setup WNS, slow          not reached      +2.4 ps
+hold WNS, fast           not reached      +7.8 ps
+placed setup WNS, slow   -4.6 ps          -5.7 ps
+======================== ================ ================
+
+These slacks are the layout tool's own extraction. The slack margin at the
+slow corner is thin, and sign-off's own extraction decides it.

@@ -1,0 +1,52 @@
+Slice: first whole sign-off run
+===============================
+
+The routed ``qt_slice`` of commit d46c5c1 (17,148 placed cells, 20,453 with
+hold cells and fillers; its layout is unchanged through 74db658) was given a
+whole sign-off run, ``signoff run signoff/qt_slice.toml -j 4``, which took
+16.5 minutes. Every group passed but two:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 35 s
+           note: the design has 14948 of the 46000 cells planned
+   PASS  lvs          7 of 7 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  routing      6 of 6 items passed, 166 s
+   PASS  crossings    2 of 2 items passed, 188 s
+   PASS  rtl          6 of 6 items passed, 225 s
+   PASS  slack        36 of 36 items passed, 469 s
+   PASS  power        3 of 3 items passed, 552 s
+   PASS  clocks       10 of 10 items passed, 674 s
+   PASS  coverage     3 of 3 items passed, 686 s
+   PASS  ir           2 of 2 items passed, 722 s
+   PASS  gatesim      24 of 24 items passed, 822 s
+   PASS  drc          3 of 3 items passed, 853 s
+   FAIL  mutants      1 of 2 items passed, 988 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for qt_slice: run once with --record, and commit it
+   figures: ... synth_cells=14951 die_area_um2=15994 cell_area_um2=3268.1 power_mw=35.44
+            period_ns=0.88889 setup_slack_ns=0.09067 hold_slack_ns=0.007406
+
+The slice's own mutant draw takes its 30 mutants from the slice's modules
+only. Seven survived, five of them in the queue's age matrix and the pick:
+
+.. code-block:: text
+
+   survivor 5: rtl/qt_slice.sv:236: u_queue.lane_valid[0] stuck at 0 in '~|lane_valid', in the logic of idle
+   survivor 6: rtl/qt_slice_pick.sv:46: u_pick.rest[1] stuck at 1 in '~rest[b]', in the logic of u_pick.rest_second
+   survivor 10: rtl/qt_slice_queue.sv:221: u_queue.leave[2] stuck at 0 in '~leave[j]' (age matrix)
+   survivor 12: rtl/qt_slice_queue.sv:188: u_queue.enqueue0[2] stuck at 1 in 'valid[j] | enqueue0[j]'
+   survivor 15: rtl/qt_slice_queue.sv:217: reset value of an age-matrix bit stuck at 1
+
+The bench of this run already carried the phases that drive one slice at its
+peak; the age matrix decides only which of two ready operations of one bank
+goes first, and the bench has to see that order in a record. The top's draw,
+which takes its mutants over all modules, passes with the same bench. The
+record check needs a whole run with ``--record`` on the final bench and
+layout, which was not made. Both stay open in the pending list.
+
+The power figure (35.4 mW) comes from the workload run and takes the SRAMs at
+the 5 mW of the limits each, with typical-only SRAM views, so the slack near
+the SRAMs, the power and the drop are estimates.
