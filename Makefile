@@ -142,14 +142,14 @@ qt_slice-image: qt_slice-route
 	    RESOLUTION=0.18 openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD_ROOT)/qt_slice/logs/image.log 2>&1
 	convert $(BUILD_ROOT)/qt_slice/reports/final.png -colors 64 PNG8:doc/images/qt_slice.png
 
-# The committed picture of the placed top, drawn fine enough to show cells and
+# The committed picture of the routed top, drawn fine enough to show cells and
 # scaled down to 800 pixels.
 .PHONY: qt_top-image
-qt_top-image: qt_top-place
+qt_top-image: qt_top-route
 	mkdir -p doc/images
-	env LEVEL=qt_top STAGE=place BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	env LEVEL=qt_top STAGE=final BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	    RESOLUTION=0.12 openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD_ROOT)/qt_top/logs/image.log 2>&1
-	convert $(BUILD_ROOT)/qt_top/reports/place.png -resize 800x -colors 64 PNG8:doc/images/qt_top_place.png
+	convert $(BUILD_ROOT)/qt_top/reports/final.png -resize 800x -colors 64 PNG8:doc/images/qt_top.png
 
 # SCAN SHIFT SIMULATION
 # A pattern is shifted through every chain of the routed netlist, and must

@@ -8,10 +8,10 @@ stream when the top of book moves. A second clock domain answers state
 queries. The block targets ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with four
 `qt_slice` partitions and the top level `qt_top`.
 
-![placed top level](doc/images/qt_top_place.png)
+![routed top level](doc/images/qt_top.png)
 
-The picture is the placed top level (`make qt_top-image`): the four slices as
-abstracts in the middle, the map banks in two columns at the west with the
+The picture is the routed top level (`make qt_top-image`): the four slices as
+abstracts in the middle, the lanes and records in the north and south bands, the map banks in two columns at the west with the
 ingress beside the west pins, and the egress and query crossing at the east.
 
 ## Status
