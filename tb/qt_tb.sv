@@ -1070,6 +1070,25 @@ module qt_tb;
     send_counter_read();
     wait_drained(DRAIN_LIMIT);
 
+    // Stalls that catch the replay queue in its steady state, where every issue takes one replay
+    // and adds one, so that the lookups still in flight land one at a time on top of it
+    for (int trial = 0; trial < 16; trial++) begin
+      out_ready_percent = 0;
+      while (in_ready_low_run < 20) begin
+        while (stream_words.size() < 64) begin
+          ids.delete();
+          count = 8 + random_below(25);
+          for (int k = 0; k < count; k++) begin
+            ids.push_back(chance(90) ? busy[random_below(busy.size())] : strays[random_below(strays.size())]);
+          end
+          send_quote(ids, 100);
+        end
+        @(posedge clk);
+      end
+      out_ready_percent = 100;
+      wait_drained(DRAIN_LIMIT);
+    end
+
     // An update stalled at the crossbar head with replays queued behind it. Each trial sends one
     // more update ahead, so that in some trial the update that stalls is issued beside a replaying
     // entry and followed by three pairs that all replay.
@@ -1355,6 +1374,29 @@ module qt_tb;
       end
       out_ready_percent = trial < 8 ? 100 : 60;
       wait_clk(random_below(40));
+    end
+
+    // Every top counter past 65,536, at one event a cycle. Quotes of one entry that replays and
+    // misses count in four counters, and a stray word beside a map write in two.
+    foreach (replay_misses[k]) begin
+      send_map_write(int'(primary_bucket(replay_misses[k])), loader.bucket[int'(primary_bucket(replay_misses[k]))]);
+    end
+    wait_drained(DRAIN_LIMIT);
+    out_ready_percent = 100;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int sent = 0; sent < 66000; sent++) begin
+        while (stream_words.size() > 64) begin
+          @(posedge clk);
+        end
+        if (phase == 0) begin
+          push_word(1'b1, quote_header(1, next_stamp));
+          next_stamp++;
+          push_word(1'b0, make_entry(replay_misses[random_below(replay_misses.size())], 100), 1'b1);
+        end else begin
+          push_word(1'b0, {4{random_word()}});
+          send_map_write(8191, planner.map_word[8191]);
+        end
+      end
     end
 
     // Quiet queries then a read, so that the query counts are exact
@@ -1643,7 +1685,7 @@ module qt_tb;
     end
     void'(random_word());
     qclk_phase_ns = real'(random_below(1250)) / 1000.0;
-    limit_cycles = 120000;
+    limit_cycles = test_name == "counters" ? 250000 : 120000;
 
     fork
       begin : watchdog
