@@ -11,8 +11,9 @@ queries. The block targets ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with four
 ![routed top level](doc/images/qt_top.png)
 
 The picture is the routed top level (`make qt_top-image`): the four slices as
-abstracts in the middle, the lanes and records in the north and south bands, the map banks in two columns at the west with the
-ingress beside the west pins, and the egress and query crossing at the east.
+abstracts in the middle, the lanes and records in the north and south bands,
+the map banks in two columns at the west with the ingress beside the west
+pins, and the egress and query crossing at the east.
 
 ## Status
 
@@ -36,13 +37,42 @@ named in `runs/index.rst`.
 | slice outline | near-square | 126.576 x 126.360 um | `make qt_slice-floorplan` |
 | top outline, channels | 1.2:1, channels at most 12 um | 449.712 x 374.760 um, 12 um channels | `make qt_top-floorplan` |
 | SLVT share | at most 25% of cells | 2.3% of the slice, 3.2% of the top's own cells | `make ci-flow`, count on the placed top |
-| mutants caught | 85% of 30, 70% of 20 in control | top draw passes (4 survivors); slice draw 23 of 30 (77%) | `signoff run ... --only mutants` on each level |
+| mutants caught | 85% of 30, 70% of 20 in control | top draw 28 of 30 and 20 of 20; slice draw 23 of 30 (77%) on the bench before c1b4a5d | `signoff run ... --only mutants` on each level |
 | ingress, egress, query budgets | 65%, 40% (52% at revision C), 45% | in the constraints; timed at placement only | |
 | static IR drop | 1% in a slice, 2% at the top | slice passes (sign-off's ir check) | whole sign-off run of the slice |
 | DRC, LVS, routing | clean | slice clean in sign-off; top has no router violations | whole sign-off run of the slice; `make qt_top-route` |
 
 Open items are listed in `signoff/pending` with their figures. The runs that
 decided something are recorded in `runs/`.
+
+Not done yet: the top's whole sign-off run and its drop analysis with the
+slices loaded by their own power, flat timing across the hierarchy, `make
+signoff`, coverage in CI and the RTL freeze, the revision C ECO and its
+comparison of databases, and the hand-off views of both revisions.
+
+Known weaknesses:
+
+* One slice takes about 1.53 updates a cycle when every entry goes to it
+  (bench figure `slice_updates_per_cycle`), not two. The crossbar's credit
+  loop of 12 entries limits it; the sustained workload, spread over four
+  slices, is not affected.
+* Replay latency is 16 cycles against the limit of 17, one cycle of margin.
+* The routed top holds +2.4 ps of setup at the slow corner by the layout
+  tool's own extraction; sign-off's extraction decides it.
+* Scan chains are stitched by location before the clock tree, so about half
+  the chain links need a hold cell (3,213 in each slice, 11,391 at the top).
+* The query reset handshake is covered by random simulation with thousands of
+  resets a run, not by a formal proof. A query leaves its slice within about
+  13 `qclk` cycles, so no bench run holds one there across two `qrst_n`
+  pulses.
+* Power-up needs `rst_n` asserted; `qrst_n` alone leaves the `clk` side's
+  query counts unknown.
+* Two mutants of the top's draw survive (the expander's pair eligibility for
+  window slots 2 and 3, and a slice's idle during a snapshot). Both are masked
+  by other logic by our reasoning, which no proof has confirmed. The replay
+  queue's eighth slot was never reached by the bench.
+* Slack near the SRAMs, power and drop rest on the SRAMs' typical-only views
+  and on the 5 mW and 4 mW of the limits, so they are estimates.
 
 ## Building and testing
 
