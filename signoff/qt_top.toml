@@ -60,6 +60,21 @@ from = ["rst_n", "qrst_n"]
 modes = ["func"]
 reason = "outside reset pins, synchronized in their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_query.clk_control.cleared", "u_query.clk_control.resetting", "u_query.clk_control.stop", "u_query.qclk_control.cleared", "u_query.qclk_control.stop", "u_query.request_fifo.read_gray", "u_query.request_fifo.write_gray", "u_query.response_fifo.read_gray", "u_query.response_fifo.write_gray"]
+reason = "the query crossing's handshake levels and the FIFOs' Gray pointers, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_query.response_fifo.gen_entry[*].entry_word"]
+reason = "response FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_query.request_fifo.gen_entry[*].entry_word"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
