@@ -157,6 +157,9 @@ plan.
        for a sixth of the SRAM current.
      - serious
      - The top's drop analysis loads each slice's supply pins with the slice's
-       whole power from its own run at the sustained workload, and the M7 to
-       M9 grid is sized for it.
-     - power grid and drop analysis of the routed ``qt_top``, not built yet
+       whole power from its own run at the sustained workload (35.44 mW, set
+       in the top's sign-off configuration), and the M7 to M9 grid is sized
+       for it.
+     - the ``ir`` check of the top's sign-off run with that load, not run
+       yet: the first whole run of the top had the slices at the power of
+       their Liberty views, which state none

@@ -46,6 +46,13 @@ name = "*rst_n"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# All slice current flows through the top's M7 to M9 grid, so each slice is
+# loaded with its whole power from its own sign-off run at the sustained
+# workload (35.44 mW: four SRAMs at 5 mW and the slice's cells), not with
+# the nothing that its Liberty view states.
+[power]
+macro_mw.qt_slice = 35.44
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qt_top_func.sdc", "constraints/qt_top_drivers.sdc"]
