@@ -20,8 +20,8 @@ pins, and the egress and query crossing at the east.
 The design is not signed off. The RTL, the testbench, the slice through
 routing and GDS, and the top through routing and GDS at 888.9 ps are in place.
 A whole sign-off run of the slice passes every group but its mutant draw and
-the record of its figures; the top's whole run, the revision C ECO and the
-hand-off views are not done. Figures come from commit 74db658 and the runs
+the record of its figures; the top's first whole run is recorded below, and
+the revision C ECO and the hand-off views are not done. Figures come from commit 74db658 and the runs
 named in `runs/index.rst`.
 
 | target | limit | measured | run |
@@ -45,10 +45,15 @@ named in `runs/index.rst`.
 Open items are listed in `signoff/pending` with their figures. The runs that
 decided something are recorded in `runs/`.
 
-Not done yet: the top's whole sign-off run and its drop analysis with the
-slices loaded by their own power, flat timing across the hierarchy, `make
-signoff`, coverage in CI and the RTL freeze, the revision C ECO and its
-comparison of databases, and the hand-off views of both revisions.
+The top's first whole sign-off run (record in `runs/top_signoff.rst`) failed
+crossings (entries now listed), LVS (19 shorts at the slices' pin edges) and
+setup at the slow corner by 2.9 ps on the `in_` ports; the rest that it had
+reached passed.
+
+Not done yet: a top run with the slices loaded by their own power in the drop
+analysis, flat timing across the hierarchy, `make signoff`, coverage in CI and
+the RTL freeze, the revision C ECO and its comparison of databases, and the
+hand-off views of both revisions.
 
 Known weaknesses:
 
