@@ -90,8 +90,29 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0
      - 0
      - 87,556 with hold cells
+   * - Slice: first whole sign-off run
+     - d46c5c1
+     - ``qt_slice``
+     - sign-off
+     - +90.7
+     - 0
+     - +7.4
+     - 0
+     - 0 (DRC and LVS clean)
+     - 3,268
+   * - Top: first whole sign-off run
+     - 74db658
+     - ``qt_top``
+     - sign-off
+     - -2.9
+     - -74
+     - met
+     - 0
+     - 19 LVS shorts
+     - 87,556 with hold cells
 
 Records: Slice: first placement, Top: first placement, Slice: clock tree,
-routing and scan, Top: clock tree and routing (each in this folder). The slice routing figures are from
+routing and scan, Top: clock tree and routing, Slice: first whole sign-off
+run, Top: first whole sign-off run (each in this folder). The slice routing figures are from
 sign-off's own groups (``--only slack,electrical,clocks,placement,routing,
 macros,grid``); the others are the flow's own reports.
