@@ -54,5 +54,23 @@ What each failure tells us:
   views, which state none. The top's configuration now loads each slice with
   the 35.44 mW of its own run.
 
-Whatever the run reports after this point was not read before the record was
-written.
+Later lines of the same run:
+
+.. code-block:: text
+
+   PASS  macros       11 of 11 items passed, 4166 s
+   PASS  ir           2 of 2 items passed, 4503 s
+   FAIL  drc          3 of 9 items passed, 4504 s
+           fail rule/M5.S.2: 6 of 'Min. vertical spacing between M5 : 40nm' at (292.81, 55.15) ...
+           fail rule/M6.AUX.3: 163 of 'M6 may not bend' at (345.25, 55.17) ...
+           fail rule/M6.S.1: 374 of 'Min. vertical spacing between M6 : 32nm' at (346.91, 55.14) ...
+           fail rule/V5.S.1-2-3: 29 of 'Min. spacing between V5 : 33nm' at (157.76, 55.14) ...
+
+* drc: every marker lies on a slice pin edge (y = 55.1 and 319.7 um), where
+  the top's wires meet the slice's own metal in the open strip; it has the
+  same cause as the LVS shorts.
+* ir passes, but with the slices at zero power it does not count; the next
+  run loads them.
+
+The clocks, routing, levels and record checks had not reported when this
+record was written.

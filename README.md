@@ -46,7 +46,7 @@ Open items are listed in `signoff/pending` with their figures. The runs that
 decided something are recorded in `runs/`.
 
 The top's first whole sign-off run (record in `runs/top_signoff.rst`) failed
-crossings (entries now listed), LVS (19 shorts at the slices' pin edges) and
+crossings (entries now listed), LVS (19 shorts) and DRC (spacing markers), both at the slices' pin edges, and
 setup at the slow corner by 2.9 ps on the `in_` ports; the rest that it had
 reached passed.
 
