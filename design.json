@@ -61,8 +61,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=order_full",
+      "+test=latency,peak_banks",
+      "+test=order_full,bind_backlog",
       "+test=random_ready",
       "+test=replay_load",
       "+test=config_mid",

@@ -51,8 +51,8 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=order_full",
+      "+test=latency,peak_banks",
+      "+test=order_full,bind_backlog",
       "+test=random_ready",
       "+test=replay_load",
       "+test=config_mid",

@@ -1670,22 +1670,186 @@ module qt_tb;
     wait_drained(DRAIN_LIMIT);
   endtask
 
+  // PEAK RATE OF ONE SLICE
+  logic [31:0] peak_series [4][2][$];          // by state bank and map bank
+
+  // A series placed in its primary bucket, on the given map bank
+  function automatic logic [31:0] track_on_map_bank(int bank, int index);
+    logic [31:0] id;
+    int address;
+    do begin
+      id = fresh_id();
+      address = int'(primary_bucket(id));
+    end while (address >> 11 != bank || loader.free_slot(address) < 0
+               || loader.holds_print(address, fingerprint(id)));
+    void'(track(id, index));
+    return id;
+  endfunction
+
+  // Sends 16 quotes of 32 entries that visit the state banks in the given order and the map banks
+  // in turn, and counts the beats that had to wait for in_ready
+  task automatic send_peak_stream(int order [4], output int waits);
+    int entry;
+    entry = 0;
+    for (int q = 0; q < 16; q++) begin
+      push_word(1'b1, quote_header(32, next_stamp));
+      next_stamp++;
+      for (int k = 0; k < 32; k++) begin
+        push_word(1'b0, make_entry(peak_series[order[entry % 4]][entry % 2][(entry / 4) % 8], 0));
+        entry++;
+      end
+    end
+    waits = 0;
+    while (stream_words.size() > 0 || in_valid) begin
+      @(posedge clk);
+      if (in_valid && !in_ready) begin
+        waits++;
+      end
+    end
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
+  // Updates that change nothing, all for one slice, spread evenly over its four state banks and
+  // alternating between two map banks. At the ingress rate of 64 entries in 33 beats this needs two
+  // lookups a cycle on different map banks, two operations a cycle into the slice and, on each state
+  // bank, a read and a write-back for less than one update every other cycle. That is within every
+  // stated rate, so no beat may wait for in_ready. All 24 orders of the banks run on slice 0, and
+  // the first order on each other slice.
+  task automatic run_peak_banks();
+    int order [4];
+    int used;
+    int waits;
+    int orders_tried;
+    int index;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int map_bank = 0; map_bank < 2; map_bank++) begin
+        for (int k = 0; k < 8; k++) begin
+          peak_series[bank][map_bank].push_back(track_on_map_bank(map_bank, 256 + 4 * (8 * map_bank + k) + bank));
+        end
+      end
+    end
+    send_map_updates();
+    wait_drained(DRAIN_LIMIT);
+    out_ready_percent = 100;
+
+    orders_tried = 0;
+    for (int code = 0; code < 256; code++) begin
+      used = 0;
+      for (int p = 0; p < 4; p++) begin
+        order[p] = (code >> (2 * p)) % 4;
+        used = used | (1 << order[p]);
+      end
+      if (used != 15) begin
+        continue;
+      end
+      send_peak_stream(order, waits);
+      orders_tried++;
+      if (waits != 0) begin
+        fail($sformatf("slice 0, bank order %0d %0d %0d %0d: %0d beats waited for in_ready",
+                       order[0], order[1], order[2], order[3], waits));
+      end
+    end
+
+    order = '{0, 1, 2, 3};
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int map_bank = 0; map_bank < 2; map_bank++) begin
+          foreach (peak_series[bank][map_bank][k]) begin
+            index = 1024 * slice + index_of[peak_series[bank][map_bank][k]] % 1024;
+            loader.move(peak_series[bank][map_bank][k], 12'(index));
+            index_of[peak_series[bank][map_bank][k]] = index;
+            send_bind(index, peak_series[bank][map_bank][k]);
+          end
+        end
+      end
+      send_map_updates();
+      wait_drained(DRAIN_LIMIT);
+      send_peak_stream(order, waits);
+      if (waits != 0) begin
+        fail($sformatf("slice %0d, bank order 0 1 2 3: %0d beats waited for in_ready", slice, waits));
+      end
+    end
+    $display("peak stream into one slice: %0d bank orders on slice 0 and one on each other slice", orders_tried);
+  endtask
+
+  // BIND BEHIND A BLOCKED RECORD PATH
+  // Changing updates on one state bank fill the record path while out_ready is low, and a bind to a
+  // lower bank of the same slice queues behind them. As the egress opens slowly, the bind and an
+  // update are picked together while older records still wait in the slice.
+  task automatic run_bind_backlog();
+    logic [31:0] movers [$];
+    logic [31:0] bound [$];
+    logic [31:0] ids [$];
+    int slice;
+    int bind_bank;
+    int update_bank;
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      bind_bank = round / 4;
+      update_bank = 2 + round % 2;
+      movers.delete();
+      bound.delete();
+      for (int k = 0; k < 6; k++) begin
+        track_random(1, 1024 * slice + 384 + 32 * round + 4 * k + update_bank);
+        movers.push_back(tracked_ids[tracked_ids.size() - 1]);
+        track_random(1, 1024 * slice + 384 + 32 * round + 4 * k + bind_bank);
+        bound.push_back(tracked_ids[tracked_ids.size() - 1]);
+      end
+      wait_drained(DRAIN_LIMIT);
+
+      out_ready_percent = 0;
+      for (int q = 0; q < 3; q++) begin
+        ids.delete();
+        for (int k = 0; k < 8; k++) begin
+          ids.push_back(movers[random_below(movers.size())]);
+        end
+        send_quote(ids, 100);
+        send_bind(index_of[bound[q]], bound[q]);
+        ids = '{bound[q], movers[q]};
+        send_quote(ids, 100);
+      end
+      while ((stream_words.size() > 0 || in_valid) && in_ready_low_run < 40) begin
+        @(posedge clk);
+      end
+      wait_clk(40);
+      out_ready_percent = 5 + 5 * round;
+      wait_clk(300);
+      out_ready_percent = 100;
+      wait_drained(DRAIN_LIMIT);
+    end
+  endtask
+
   // MAIN
   initial begin : main
     int unsigned seed;
     int limit_cycles;
+    string tests [$];
+    string first_test;
+    int start;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+
+    // A run may name several tests, separated by commas, which follow one another after one
+    // power-up, so that the bench keeps within twelve runs. The first name alone seeds the random
+    // numbers, so a run keeps its stimulus when a test is added behind it.
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        tests.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    first_test = tests[0];
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ {32'd0, seed} ^ {32'(test_name.len()), 32'd0};
-    foreach (test_name[k]) begin
-      random_state = random_state * 64'd1099511628211 + 64'(test_name[k]);
+    random_state = random_state ^ {32'd0, seed} ^ {32'(first_test.len()), 32'd0};
+    foreach (first_test[k]) begin
+      random_state = random_state * 64'd1099511628211 + 64'(first_test[k]);
     end
     void'(random_word());
     qclk_phase_ns = real'(random_below(1250)) / 1000.0;
-    limit_cycles = test_name == "counters" ? 250000 : 120000;
+    limit_cycles = first_test == "counters" ? 250000 : 120000;
 
     fork
       begin : watchdog
@@ -1695,21 +1859,25 @@ module qt_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "order_full": run_order_full();
-      "random_ready": run_random_ready();
-      "replay_load": run_replay_load();
-      "config_mid": run_config_mid();
-      "counters": run_counters();
-      "queries": run_queries();
-      "reset_clk": run_reset_clk();
-      "reset_q": run_reset_q();
-      "reset_both": run_reset_both();
-      "framing": run_framing();
-      default: abort($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload": run_workload();
+        "latency": run_latency();
+        "order_full": run_order_full();
+        "random_ready": run_random_ready();
+        "replay_load": run_replay_load();
+        "config_mid": run_config_mid();
+        "counters": run_counters();
+        "queries": run_queries();
+        "reset_clk": run_reset_clk();
+        "reset_q": run_reset_q();
+        "reset_both": run_reset_both();
+        "framing": run_framing();
+        "peak_banks": run_peak_banks();
+        "bind_backlog": run_bind_backlog();
+        default: abort($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
 
     $display("run %s: %0d beats in, %0d records and %0d reply words out, %0d answers",
              test_name, beats_accepted, records_seen, replies_seen, answers_taken);
