@@ -24,11 +24,12 @@ qt_top_CLOCKS := clk qclk
 
 # CONTENT STAMPS
 # A stage is redone when the md5 of its inputs differs from the one in its
-# stamp, whatever the dates of the files. A stage that fails leaves no stamp.
+# stamp, whatever the dates of the files or the folder of the build. A stage
+# that fails leaves no stamp.
 # $(1) level, $(2) stage, $(3) input files, $(4) command
 define run_stage
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
-	@sum=$$(md5sum $(3) | md5sum | cut -c1-32); \
+	@sum=$$(for file in $(3); do md5sum < $$file || exit 1; done | md5sum | cut -c1-32); \
 	stamp=$(BUILD_ROOT)/$(1)/$(2).md5; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
 	    echo "$(1) $(2): inputs unchanged"; \
@@ -60,7 +61,7 @@ $(SYNTH_TARGETS): %-synth:
 	        BLACKBOXES="$($*_BLACKBOXES)" MACRO_LIBS="$($*_MACRO_LIBS)" $(SYNTHESIZE))
 
 # The top times each slice by the slice's own slow view.
-qt_top-synth: qt_slice-abstract
+qt_top-synth: qt_slice-abstract-slow qt_slice-abstract-typical qt_slice-abstract-fast
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own .odb and
@@ -69,12 +70,16 @@ define layout_stage
 .PHONY: $(addsuffix -$(1),$(LEVELS))
 $(addsuffix -$(1),$(LEVELS)): %-$(1): %-$(2)
 	$$(call run_stage,$$*,$(1),\
-	    $(BUILD_ROOT)/$$*/$(2).md5 flow/$$*/$(1).tcl $$(call flow_inputs,$$*),\
+	    $(BUILD_ROOT)/$$*/$(2).md5 flow/$$*/$(1).tcl $$(call flow_inputs,$$*) $$($$*_PHYSICAL_VIEWS),\
 	    env $$(call stage_env,$$*) $$(LAYOUT) flow/$$*/$(1).tcl)
 endef
 $(eval $(call layout_stage,floorplan,synth))
 $(eval $(call layout_stage,pdn,floorplan))
 $(eval $(call layout_stage,place,pdn))
+
+# The top's database holds the slice's physical view from its floorplan on.
+qt_top_PHYSICAL_VIEWS := $(BUILD_ROOT)/qt_slice/abstract/qt_slice.lef
+qt_top-floorplan: qt_slice-lef
 
 # CLOCK TREE AND ROUTING
 # Both stages repair setup at the slow corner and hold at the fast one, so
@@ -176,12 +181,24 @@ qt_slice-scan: qt_slice-route
 ABSTRACT_STAGE ?= route
 ABSTRACT_TARGETS := $(addprefix qt_slice-abstract-,slow typical fast)
 .PHONY: qt_slice-abstract $(ABSTRACT_TARGETS)
-qt_slice-abstract: $(ABSTRACT_TARGETS)
+qt_slice-abstract: $(ABSTRACT_TARGETS) qt_slice-lef
 $(ABSTRACT_TARGETS): qt_slice-abstract-%: qt_slice-$(ABSTRACT_STAGE)
 	$(call run_stage,qt_slice,abstract_$*,\
 	    $(BUILD_ROOT)/qt_slice/$(ABSTRACT_STAGE).md5 flow/qt_slice/abstract.tcl $(call flow_inputs,qt_slice),\
 	    env $(call stage_env,qt_slice) STAGE=$(call stage_database,$(ABSTRACT_STAGE)) CORNER=$* NO_DRIVERS=1 \
 	        $(LAYOUT) flow/qt_slice/abstract.tcl)
+
+# The physical view takes its pin edge from the slice's GDS: the layout
+# tool's abstract covers the pins, and the top's router must reach each one
+# along its own M5 track from outside. The strip is in um.
+SLICE_PIN_STRIP := 0.3
+.PHONY: qt_slice-lef
+qt_slice-lef: qt_slice-abstract-slow qt_slice-gds
+	$(call run_stage,qt_slice,lef,\
+	    $(BUILD_ROOT)/qt_slice/abstract_slow.md5 $(BUILD_ROOT)/qt_slice/gds.md5 flow/qt_slice/pin_edge.py,\
+	    klayout -zz -r flow/qt_slice/pin_edge.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lef_in=$(BUILD_ROOT)/qt_slice/abstract/qt_slice_bloated.lef -rd gds=$(BUILD_ROOT)/qt_slice/final.gds \
+	        -rd lef_out=$(BUILD_ROOT)/qt_slice/abstract/qt_slice.lef -rd strip=$(SLICE_PIN_STRIP))
 
 # EQUIVALENCE
 # The last netlist of a level's flow against its RTL, with scan held off.
