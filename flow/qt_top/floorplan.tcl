@@ -79,11 +79,14 @@ proc set_halo {inst left bottom right top} {
         [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
 }
 
+# The east column stands a whole number of grid steps from the west one, so
+# the channel between them is the largest that does not exceed its setting.
+set column_channel [expr {floor($slice_channel / $slice_grid + 1e-6) * $slice_grid}]
 set inner_halo [expr {$slice_channel / 2}]
 foreach inst $slices index {0 1 2 3} {
     set column [expr {$index % 2}]
     set north [expr {$index < 2}]
-    set x [snap_up [expr {$block_x + $column * ($slice_width + $slice_channel)}] $slice_grid]
+    set x [expr {$block_x + $column * ($slice_width + $column_channel)}]
     set y [expr {$block_y + $north * ($slice_height + $slice_channel)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$north ? "MX" : "R0"}]
     $inst setPlacementStatus FIRM
