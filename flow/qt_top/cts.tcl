@@ -64,7 +64,7 @@ detailed_placement
 # insertion delay of the slice's timing view, so the slices are clocked that
 # much earlier.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -buf_list $clock_buffers
 global_connect
 detailed_placement
 
