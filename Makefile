@@ -124,17 +124,30 @@ qt_slice-gds: qt_slice-route
 	        -rd def_file=$(BUILD_ROOT)/qt_slice/final.def -rd out_file=$(BUILD_ROOT)/qt_slice/final.gds \
 	        -rd lefs="$(SLICE_LEFS)" -rd gds="$(CELL_GDS)")
 
+# TOP ECO
+# The last setup misses of the routed top are mended on its database, each
+# corner measured in a session of its own. It writes eco.odb, eco.def, eco.v
+# and eco.spef, the top's hand-off, and a report of every corner.
+.PHONY: qt_top-eco
+qt_top-eco: qt_top-route
+	$(call run_stage,qt_top,eco,\
+	    $(BUILD_ROOT)/qt_top/route.md5 flow/qt_top/eco.tcl $(TOP_VIEWS) $(call flow_inputs,qt_top),\
+	    ( $(call eco_step,slow,CORNER=slow) && $(call eco_step,fast,CORNER=fast) && $(call eco_step,setup,CORNER=slow) && \
+	      $(call eco_step,edit,CORNERS="slow fast") && $(call eco_step,report,CORNER=slow) && \
+	      $(call eco_step,report,CORNER=typical) && $(call eco_step,report,CORNER=fast) ))
+eco_step = env $(call stage_env,qt_top) ECO_STEP=$(1) $(2) $(LAYOUT) flow/qt_top/eco.tcl
+
 # TOP GDS
 # The slices come from their own GDS, which holds the slice's cells as well.
 TOP_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef) \
     $(abspath $(BUILD_ROOT)/qt_slice/abstract/qt_slice.lef)
 .PHONY: qt_top-gds
-qt_top-gds: qt_top-route qt_slice-gds
+qt_top-gds: qt_top-eco qt_slice-gds
 	$(call run_stage,qt_top,gds,\
-	    $(BUILD_ROOT)/qt_top/route.md5 $(BUILD_ROOT)/qt_slice/gds.md5 scripts/stream_gds.py,\
+	    $(BUILD_ROOT)/qt_top/eco.md5 $(BUILD_ROOT)/qt_slice/gds.md5 scripts/stream_gds.py,\
 	    klayout -zz -r scripts/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd top=qt_top \
-	        -rd def_file=$(BUILD_ROOT)/qt_top/final.def -rd out_file=$(BUILD_ROOT)/qt_top/final.gds \
+	        -rd def_file=$(BUILD_ROOT)/qt_top/eco.def -rd out_file=$(BUILD_ROOT)/qt_top/final.gds \
 	        -rd lefs="$(TOP_LEFS)" -rd gds="$(CELL_GDS) $(BUILD_ROOT)/qt_slice/final.gds")
 
 # SLICE PICTURE
@@ -150,11 +163,11 @@ qt_slice-image: qt_slice-route
 # The committed picture of the routed top, drawn fine enough to show cells and
 # scaled down to 800 pixels.
 .PHONY: qt_top-image
-qt_top-image: qt_top-route
+qt_top-image: qt_top-eco
 	mkdir -p doc/images
-	env LEVEL=qt_top STAGE=final BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	env LEVEL=qt_top STAGE=eco BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	    RESOLUTION=0.12 openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD_ROOT)/qt_top/logs/image.log 2>&1
-	convert $(BUILD_ROOT)/qt_top/reports/final.png -resize 800x -colors 64 PNG8:doc/images/qt_top.png
+	convert $(BUILD_ROOT)/qt_top/reports/eco.png -resize 800x -colors 64 PNG8:doc/images/qt_top.png
 
 # SCAN SHIFT SIMULATION
 # A pattern is shifted through every chain of the routed netlist, and must
@@ -240,3 +253,4 @@ xcheck:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+

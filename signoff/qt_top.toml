@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/qt_top/synth.v"
-def = "build/qt_top/final.def"
+def = "build/qt_top/eco.def"
 gds = "build/qt_top/final.gds"
 
 [[macro]]
