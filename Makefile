@@ -254,3 +254,64 @@ xcheck:
 ci:
 	scripts/ci.sh
 
+# FLAT TIMING
+# The top and the four slices timed through their own gates and parasitics,
+# one session for each corner, because a session with several corners mixes
+# their delays. Every corner runs, and the target fails if any of them fails.
+FLAT_CORNERS := slow typical fast
+.PHONY: flat-timing
+flat-timing: qt_top-eco qt_slice-route
+	@mkdir -p $(BUILD_ROOT)/flat
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    env BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner TOP_STAGE=eco \
+	        $(LAYOUT) scripts/flat_timing.tcl > $(BUILD_ROOT)/flat/$$corner.log 2>&1 || status=1; \
+	    grep -h "^flat timing" $(BUILD_ROOT)/flat/$$corner.log || { status=1; tail -n 5 $(BUILD_ROOT)/flat/$$corner.log; }; \
+	done; \
+	exit $$status
+
+# LAYOUT TARGETS
+# The layout targets that sign-off does not measure, on the routed databases
+# of both levels, and each level's clock figures at every corner, one corner
+# a session. Every script runs before the verdict.
+TARGET_CORNERS := slow typical fast
+.PHONY: layout-targets
+layout-targets: qt_slice-route qt_slice-abstract qt_top-eco
+	@status=0; \
+	log=$(BUILD_ROOT)/qt_slice/logs/check_layout_final.log; \
+	env $(call stage_env,qt_slice) STAGE=final $(LAYOUT) scripts/check_slice_layout.tcl > $$log 2>&1 || status=1; \
+	grep -h "^layout check" $$log || { status=1; tail -n 5 $$log; }; \
+	log=$(BUILD_ROOT)/qt_top/logs/check_layout_final.log; \
+	env $(call stage_env,qt_top) STAGE=eco $(LAYOUT) scripts/check_top_layout.tcl > $$log 2>&1 || status=1; \
+	grep -h "^layout check" $$log || { status=1; tail -n 5 $$log; }; \
+	for level in $(LEVELS); do \
+	    for corner in $(TARGET_CORNERS); do \
+	        log=$(BUILD_ROOT)/$$level/logs/clock_targets_$$corner.log; \
+	        stage=$$( [ $$level = qt_top ] && echo eco || echo final ); \
+	        env $(call stage_env,$$level) STAGE=$$stage CORNER=$$corner $(LAYOUT) scripts/clock_targets.tcl > $$log 2>&1 || status=1; \
+	        grep -h "^clock target" $$log || { status=1; tail -n 5 $$log; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command on each
+# level and the project's own checks. Every part runs before the verdict.
+# RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+RECORD ?=
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD_ROOT)/signoff
+	$(MAKE) qt_slice-gds qt_slice-abstract qt_top-gds
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(RECORD) --out $(BUILD_ROOT)/signoff/$$level \
+	        > $(BUILD_ROOT)/signoff/$$level.log 2>&1 || status=1; \
+	    grep -h -E "^(PASS|FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$level.log || status=1; \
+	done; \
+	$(MAKE) qt_slice-scan || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) layout-targets || status=1; \
+	exit $$status

@@ -1,6 +1,7 @@
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/qt_slice/config.tcl"}]
 source $settings
-read_db $::env(BUILD_DIR)/$::env(STAGE).odb
+set stage $::env(STAGE)
+read_db $::env(BUILD_DIR)/$stage.odb
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -34,19 +35,23 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # The target is 53% of the core for cells, taps and SRAMs. The floorplan meets
 # it to within the rounding to whole rows and sites, which is under half a
-# point, so the settings must hold exactly 0.53 and the placed slice may read
-# up to half a point below. Port buffers and design repair add cells after the
+# point, so the settings must hold exactly 0.53 and the slice may read up to
+# half a point below. Port buffers and design repair add cells after the
 # floorplan (about one point on this slice), so the placed slice may read up
-# to three points above.
+# to three points above. The clock tree and the hold repair on routed wires
+# add about 1.7 points more, so the routed slice may read up to four points
+# above. Fillers only close the gaps left in the rows and are not counted.
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-report_check utilization [expr {$core_utilization == 0.53 && $utilization >= 52.5 && $utilization <= 56.0}] \
-    [format "setting %.2f, placed %.2f %% (52.5 to 56.0)" $core_utilization $utilization]
+set highest [expr {$stage eq "final" ? 57.0 : 56.0}]
+report_check utilization [expr {$core_utilization == 0.53 && $utilization >= 52.5 && $utilization <= $highest}] \
+    [format "setting %.2f, %s %.2f %% (52.5 to %.1f)" $core_utilization $stage $utilization $highest]
 
 # OUTLINE
 # Rows of 0.27 um and sites of 0.054 um leave the core within 0.3% of square,
@@ -153,10 +158,34 @@ report_check orientation [expr {[llength $macros] == 4 && ![llength $wrong]}] \
     "pin edges face channels and read data faces south, wrong: [llength $wrong] $wrong"
 
 # ROUTING LAYERS
-# Signals route on M2 to M6 and supply straps end on M6, so M7 stays free for
-# the top's vertical routes over the slice. Signal wires come with routing, so
-# here the settings, the pins and the supply shapes are held to the bound.
+# Signals route on M2 to M6, with M1 for pin access alone, and supply straps
+# end on M6, so M7 stays free for the top's vertical routes over the slice. Before routing only the settings,
+# the pins and the supply shapes can be held to the bound. The routed slice
+# must also have every signal wire at or below M6.
+proc wire_top_level {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]} {
+            set layer [$decoder getLayer]
+        } else {
+            continue
+        }
+        set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    $decoder -delete
+    return $top
+}
+
 set high_shapes 0
+set routed_nets 0
+set high_nets {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -172,11 +201,19 @@ foreach net [$block getNets] {
             }
         }
     }
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    incr routed_nets
+    if {[wire_top_level [$net getWire]] > [layer_level M6]} {
+        lappend high_nets [$net getName]
+    }
 }
 set settings_ok [expr {$max_routing_layer eq "M6" && [layer_level $pin_layer] <= [layer_level M6]
     && [layer_level $min_routing_layer] >= [layer_level M2]}]
-report_check layers [expr {$settings_ok && !$high_shapes}] \
-    "routing $min_routing_layer to $max_routing_layer, pins on $pin_layer, $high_shapes shapes above M6"
+set wires_ok [expr {$stage ne "final" || ($routed_nets > 0 && ![llength $high_nets])}]
+report_check layers [expr {$settings_ok && $wires_ok && !$high_shapes}] [join [list \
+    "routing $min_routing_layer to $max_routing_layer, pins on $pin_layer" \
+    "$high_shapes special shapes above M6" \
+    "$routed_nets routed signal nets, [llength $high_nets] above M6 [lrange $high_nets 0 2]"] ", "]
 
 # SCAN FLOPS
 # Every register is an SDFH scan flop whose enable comes from scan_en, straight
@@ -294,11 +331,12 @@ report_check chains [expr {$balanced && $on_chains == $scan_flops && ![llength $
     "[llength $lengths] chains of [join $lengths {, }] flops, $on_chains of $scan_flops scan flops on them [lrange $chain_faults 0 2]"
 
 # THRESHOLD VOLTAGE
+# Taps and fillers hold no logic, so they are not counted.
 set slvt 0
 set logic 0
 foreach inst $cells {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master]} continue
     incr logic
     if {[string match *_ASAP7_75t_SL $master]} {
         incr slvt

@@ -1,0 +1,257 @@
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/qt_top/config.tcl"}]
+source $settings
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+read_db $::env(BUILD_DIR)/$stage.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report_check {name pass detail} {
+    global failures
+    puts [format "layout check %-12s %s  %s" $name [expr {$pass ? "PASS" : "FAIL"}] $detail]
+    if {!$pass} {
+        incr failures
+    }
+}
+
+proc layer_level {name} {
+    return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+proc microns {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+set macros {}
+set slices {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros [list [$inst getName] $inst]
+    } else {
+        lappend cells $inst
+    }
+}
+set macros [lmap pair [lsort -dictionary -index 0 $macros] {lindex $pair 1}]
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "qt_slice"} {
+        lappend slices $inst
+    }
+}
+
+# OUTLINE
+# The die height is a whole number of rows and the width is 1.2 times the
+# height, rounded up to a whole site. The width may therefore exceed the exact
+# ratio by less than one site (0.054 um), which is under 0.0002 in the ratio.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set excess [expr {[$die dx] - $aspect * [$die dy]}]
+set on_grid [expr {[$die dx] % $site_width == 0 && [$die dy] % $row_height == 0}]
+report_check aspect [expr {$aspect == 1.2 && $on_grid && round($excess) >= 0 && $excess < $site_width}] \
+    [format "setting %.2f, die %s x %s um, ratio %.5f, width %.3f um over 1.2 x height (0 to %s)" \
+        $aspect [microns [$die dx]] [microns [$die dy]] [expr {double([$die dx]) / [$die dy]}] [expr {$excess / $dbu}] \
+        [microns $site_width]]
+
+# CHANNELS
+# A channel lies between two macro edges that face each other and overlap in
+# projection, with no other macro filling the gap along the whole overlap.
+# Every channel that a slice borders is held to 12 um, and the 2 x 2 slice
+# block must show its four inner channels.
+proc free_length {low high blocked} {
+    set free 0
+    set position $low
+    foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span from to
+        if {$from > $position} {
+            incr free [expr {min($from, $high) - $position}]
+        }
+        set position [expr {max($position, $to)}]
+        if {$position >= $high} {
+            return $free
+        }
+    }
+    return [expr {$free + max(0, $high - $position)}]
+}
+
+proc channel {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set x_overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+    set y_overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+    if {$y_overlap > 0 && $x_overlap <= 0} {
+        set gap [list [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}] \
+            [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}]]
+        set axis y
+    } elseif {$x_overlap > 0 && $y_overlap <= 0} {
+        set gap [list [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
+            [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]
+        set axis x
+    } else {
+        return {}
+    }
+    lassign $gap x0 y0 x1 y1
+    set blocked {}
+    foreach other $::macros {
+        if {$other eq $first || $other eq $second} continue
+        set c [$other getBBox]
+        if {[$c xMin] < $x1 && $x0 < [$c xMax] && [$c yMin] < $y1 && $y0 < [$c yMax]} {
+            lappend blocked [expr {$axis eq "y" ? [list [$c yMin] [$c yMax]] : [list [$c xMin] [$c xMax]]}]
+        }
+    }
+    set span [expr {$axis eq "y" ? [list $y0 $y1] : [list $x0 $x1]}]
+    if {![free_length {*}$span $blocked]} {
+        return {}
+    }
+    return [expr {$axis eq "y" ? $x1 - $x0 : $y1 - $y0}]
+}
+
+set limit [expr {round(12.0 * $dbu)}]
+set channels {}
+set wide {}
+set inner 0
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} continue
+        if {$first ni $slices && $second ni $slices} continue
+        set width [channel $first $second]
+        if {$width eq ""} continue
+        set label "[$first getName]|[$second getName] [microns $width]"
+        lappend channels $label
+        if {$width > $limit} {
+            lappend wide $label
+        }
+        if {$first in $slices && $second in $slices} {
+            incr inner
+        }
+    }
+}
+report_check channels [expr {$slice_channel <= 12.0 && $inner == 4 && ![llength $wide]}] \
+    "setting $slice_channel um, [llength $wide] of [llength $channels] over 12 um: [join $channels {, }]"
+
+# SLICES
+# Each slice stands with its lower left corner on the slice grid in x, which
+# keeps its vertical M5 pins on the top's tracks in either orientation. Its y
+# follows from the rows and the channel. No slice may overlap another macro or
+# leave the core.
+set grid [expr {round($slice_grid * $dbu)}]
+set misplaced {}
+set placed {}
+foreach inst $slices {
+    set box [$inst getBBox]
+    lappend placed "[$inst getName] [$inst getOrient] ([microns [$box xMin]] [microns [$box yMin]])"
+    if {[$box xMin] % $grid} {
+        lappend misplaced "[$inst getName] off the grid by [microns [expr {[$box xMin] % $grid}]] um"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend misplaced "[$inst getName] outside the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set c [$other getBBox]
+        if {[$c xMin] < [$box xMax] && [$box xMin] < [$c xMax] && [$c yMin] < [$box yMax] && [$box yMin] < [$c yMax]} {
+            lappend misplaced "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+report_check slices [expr {[llength $slices] == 4 && ![llength $misplaced]}] \
+    "grid $slice_grid um, [join $placed {, }], [llength $misplaced] faults [lrange $misplaced 0 3]"
+
+# THRESHOLD VOLTAGE
+# The top's own cells, without taps and fillers, which hold no logic. The
+# slices are counted by their own check.
+set slvt 0
+set logic 0
+foreach inst $cells {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt
+    }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+report_check slvt [expr {$logic > 0 && $share <= 25.0}] [format "%d of %d cells, %.2f %% (at most 25)" $slvt $logic $share]
+
+# ROUTING LAYERS
+# Signals route on M2 to M7, with M1 for pin access alone. M8 and M9 carry the
+# supply meshes and nothing else, and both must carry some.
+proc wire_top_level {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]} {
+            set layer [$decoder getLayer]
+        } else {
+            continue
+        }
+        set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    $decoder -delete
+    return $top
+}
+
+set signal_top [layer_level M7]
+set routed_nets 0
+set high_nets {}
+set high_special {}
+set supply_shapes {M8 0 M9 0}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox getTechVia] ne "NULL"} {
+                set layer [[$sbox getTechVia] getTopLayer]
+            } elseif {[$sbox isVia]} {
+                set layer [[$sbox getBlockVia] getTopLayer]
+            } else {
+                set layer [$sbox getTechLayer]
+            }
+            if {$supply && [dict exists $supply_shapes [$layer getName]]} {
+                dict incr supply_shapes [$layer getName]
+            } elseif {!$supply && [$layer getRoutingLevel] > $signal_top} {
+                lappend high_special [$net getName]
+            }
+        }
+    }
+    if {$supply} continue
+    if {[$net getWire] ne "NULL"} {
+        incr routed_nets
+        if {[wire_top_level [$net getWire]] > $signal_top} {
+            lappend high_nets [$net getName]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > $signal_top} {
+                    lappend high_nets "pin [$bterm getName]"
+                }
+            }
+        }
+    }
+}
+set settings_ok [expr {$max_routing_layer eq "M7" && [layer_level $min_routing_layer] >= [layer_level M2]
+    && [layer_level $hor_pin_layer] <= $signal_top && [layer_level $ver_pin_layer] <= $signal_top}]
+set meshes_ok [expr {[dict get $supply_shapes M8] > 0 && [dict get $supply_shapes M9] > 0}]
+report_check layers [expr {$settings_ok && $meshes_ok && $routed_nets > 0 && ![llength $high_nets] && ![llength $high_special]}] \
+    [join [list "routing $min_routing_layer to $max_routing_layer, pins on $hor_pin_layer and $ver_pin_layer" \
+        "$routed_nets routed signal nets, [llength $high_nets] above M7 [lrange $high_nets 0 2]" \
+        "[llength $high_special] signal special shapes above M7" \
+        "supply shapes [dict get $supply_shapes M8] on M8 and [dict get $supply_shapes M9] on M9"] ", "]
+
+if {$failures} {
+    puts "layout check: $failures checks fail"
+    exit 1
+}
+puts "layout check: all pass"
