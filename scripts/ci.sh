@@ -33,6 +33,11 @@ step slice_bench signoff run signoff/qt_slice.toml --only lock,design,bench -j "
 step xcheck make xcheck
 step top_mutants signoff run signoff/qt_top.toml --only mutants -j "$jobs" --out build/signoff/ci_top_mutants
 
+# COVERAGE
+# From RTL freeze on, each level's bench must reach 90% of lines and branches.
+step top_coverage signoff run signoff/qt_top.toml --only coverage -j "$jobs" --out build/signoff/ci_top_coverage
+step slice_coverage signoff run signoff/qt_slice.toml --only coverage -j "$jobs" --out build/signoff/ci_slice_coverage
+
 # SLICE FLOW THROUGH PLACEMENT
 step slice_flow make ci-flow THREADS="$jobs"
 step slice_early signoff run signoff/qt_slice.toml --early build/qt_slice/place.def -j "$jobs" --out build/signoff/ci_slice_early
