@@ -463,6 +463,12 @@ only the map SRAMs and the top cells would see a sixth of the SRAM current and
 pass a grid that fails. The M7 strap pitch over the slices is set from the
 slice current and the 2% share of the top.
 
+The top is fed at its bumps only. We take a square array of 16 um pads at a
+43.2 um pitch (two M9 strap pairs, within the 40 to 55 um of micro-bump
+arrays), 10 columns by 8 rows with VDD and VSS alternating, so that the
+nearest bump of the same rail is 61 um away. Each bump feeds the M9 straps of
+its own rail under its pad at four points along the pad.
+
 Targets
 -------
 
@@ -523,6 +529,30 @@ handshakes, about 1,160). None of them can be cut without losing a function
 or the cycle. The whole design comes to about 90% of the planned 109,000
 cells. The locked sign-off limits plan 46,000 cells for the slice and 34,000
 for the top, twice the requirements' figures; this is listed as an open item.
+
+Outlines and RTL freeze
+-----------------------
+
+The RTL is frozen at commit 2b4f7df, the last commit that changed ``rtl/``.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded in ``runs/``. The outlines below are fixed with it. They
+come from the floorplans at 53% slice utilization (cells after the scan swap,
+taps and SRAMs over the core).
+
+============ ========================== ======================= ==========================
+level        die (um)                   core (um)               utilization
+============ ========================== ======================= ==========================
+``qt_slice`` 126.576 x 126.360          126.576 x 126.360       53.07% at the floorplan,
+                                                                55.97% routed
+``qt_top``   449.712 x 374.760 (1.20:1) 447.552 x 372.600       slices and map banks as
+                                                                macros
+============ ========================== ======================= ==========================
+
+The slice has no margin between die and core, because its rows reach its
+edges and the top keeps a halo around it. The top's core lies 1.08 um (four
+rows) inside its die. The four slices stand at x 117.936 and 256.176 um and y
+55.080 and 193.440 um, 11.664 um apart across the columns and 12.000 um across
+the rows.
 
 Revision C and the ECO
 ----------------------
