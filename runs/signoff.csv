@@ -1,0 +1,19 @@
+name,figure,value
+qt_slice,bench_cycles,13072
+qt_slice,bench_entry_to_record_cycles,16
+qt_slice,bench_slice_updates_per_cycle,1.532
+qt_slice,bench_steady_end_ns,11423.7
+qt_slice,bench_steady_start_ns,8759.7
+qt_slice,bench_sustained_updates_per_cycle,1.731
+qt_slice,cell_area_um2,3268.09
+qt_slice,core_area_um2,15994.1
+qt_slice,die_area_um2,15994.1
+qt_slice,excepted_endpoints,0
+qt_slice,exceptions,3
+qt_slice,hold_slack_ns,0.007406
+qt_slice,period_ns,0.888889
+qt_slice,power_mw,35.4401
+qt_slice,setup_slack_ns,0.09067
+qt_slice,synth_cells,14951
+qt_slice,timed_endpoints,19042
+qt_slice,wire_length_um,216132
