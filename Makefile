@@ -184,9 +184,25 @@ qt_slice-scan: qt_slice-route
 	done
 	@lengths=$$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(BUILD_ROOT)/qt_slice/reports/scan_chains.txt); \
 	$(SIMULATE_GATES) --top qt_slice_scan_tb $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tb/models/fakeram_256x128.sv \
-	    $(SCAN_NETLIST) tests/scan/qt_slice_scan_tb.sv $$lengths > $(SCAN_DIR)/scan.log 2>&1 \
+	    $(SCAN_NETLIST) tests/scan/scan_shift_check.sv tests/scan/qt_slice_scan_tb.sv $$lengths > $(SCAN_DIR)/scan.log 2>&1 \
 	    || { grep -m 12 "scan shift\|rror" $(SCAN_DIR)/scan.log; echo "qt_slice scan shift: failed, log in $(SCAN_DIR)/scan.log"; exit 1; }
 	@grep "^scan shift" $(SCAN_DIR)/scan.log
+
+# The top's chains 0 to 7 run through the slices' own chains, two to a
+# slice; 8 to 11 are the top's own.
+TOP_SCAN_DIR := $(BUILD_ROOT)/qt_top/scan_shift
+.PHONY: qt_top-scan
+qt_top-scan: qt_slice-scan qt_top-eco
+	@mkdir -p $(TOP_SCAN_DIR)
+	@slice=$$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(BUILD_ROOT)/qt_slice/reports/scan_chains.txt); \
+	lengths=$$(for chain in 0 1 2 3 4 5 6 7; do \
+	    echo "$$slice" | awk -v chain=$$chain '$$1 == chain % 2 {print "+length" chain "=" $$2}'; done; \
+	    sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(BUILD_ROOT)/qt_top/reports/scan_chains.txt); \
+	$(SIMULATE_GATES) --top qt_top_scan_tb $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v tb/models/fakeram_256x128.sv \
+	    tb/models/fakeram7_2048x39.sv $(BUILD_ROOT)/qt_slice/final.v $(BUILD_ROOT)/qt_top/eco.v \
+	    tests/scan/scan_shift_check.sv tests/scan/qt_top_scan_tb.sv $$lengths > $(TOP_SCAN_DIR)/scan.log 2>&1 \
+	    || { grep -m 12 "scan shift\|rror" $(TOP_SCAN_DIR)/scan.log; echo "qt_top scan shift: failed, log in $(TOP_SCAN_DIR)/scan.log"; exit 1; }
+	@grep "^scan shift" $(TOP_SCAN_DIR)/scan.log
 
 # SLICE VIEWS
 # One session for each corner, because a session with several corners writes
@@ -310,7 +326,7 @@ signoff:
 	        > $(BUILD_ROOT)/signoff/$$level.log 2>&1 || status=1; \
 	    grep -h -E "^(PASS|FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$level.log || status=1; \
 	done; \
-	$(MAKE) qt_slice-scan || status=1; \
+	$(MAKE) qt_slice-scan qt_top-scan || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) layout-targets || status=1; \

@@ -3,18 +3,12 @@
 
 module qt_slice_scan_tb;
 
-    localparam int CHAINS = 2;
-    localparam int PATTERN_BITS = 128;
-    localparam int MAX_LENGTH = 4096;
+    logic       clk = 1'b0;
+    logic       scan_en;
+    logic [1:0] scan_in;
+    logic [1:0] scan_out;
 
-    logic              clk = 1'b0;
-    logic              scan_en = 1'b0;
-    logic [CHAINS-1:0] scan_in = '0;
-    logic [CHAINS-1:0] scan_out;
-
-    int unsigned length [CHAINS];
-    logic [PATTERN_BITS-1:0] pattern [CHAINS];
-    int errors = 0;
+    always #5 clk = ~clk;
 
     // Functional inputs stay open: with scan_en high every flop takes SI and
     // every clock gate is open, whatever the other pins carry.
@@ -25,75 +19,11 @@ module qt_slice_scan_tb;
         .scan_out (scan_out)
     );
 
-    always #5 clk = ~clk;
-
-    // CHAIN LENGTHS
-    // The stitching report gives each chain's flop count, passed as plusargs.
-    initial begin
-        int unsigned longest;
-        int unsigned edges;
-
-        longest = 0;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            string name;
-            name = $sformatf("length%0d=%%d", chain);
-            if (!$value$plusargs(name, length[chain]) || length[chain] == 0 || length[chain] > MAX_LENGTH) begin
-                $error("scan shift: no length given for chain %0d", chain);
-                $finish;
-            end
-            if (length[chain] > longest) begin
-                longest = length[chain];
-            end
-            for (int bit_index = 0; bit_index < PATTERN_BITS; bit_index += 32) begin
-                pattern[chain][bit_index +: 32] = $urandom;
-            end
-        end
-
-        // FLUSH
-        // Zeros fill every chain, so that no flop is left unknown.
-        @(negedge clk);
-        scan_en = 1'b1;
-        repeat (longest + 2) begin
-            @(negedge clk);
-        end
-
-        // SHIFT
-        // Bit k enters at the k-th rising edge and, SDFH having QN alone,
-        // leaves inverted once at each flop: after the edge k + length - 1 the
-        // scan output shows it, inverted when the length is odd. Zeros follow
-        // the pattern, so the whole window is known.
-        edges = longest + PATTERN_BITS + 2;
-        for (int edge_index = 0; edge_index < edges; edge_index++) begin
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                scan_in[chain] = edge_index < PATTERN_BITS ? pattern[chain][edge_index] : 1'b0;
-            end
-            @(posedge clk);
-            #1;
-            for (int chain = 0; chain < CHAINS; chain++) begin
-                int entered;
-                logic expected;
-                entered = edge_index - int'(length[chain]) + 1;
-                expected = (entered >= 0 && entered < PATTERN_BITS) ? pattern[chain][entered] : 1'b0;
-                expected = expected ^ length[chain][0];
-                if (scan_out[chain] !== expected) begin
-                    if (errors < 10) begin
-                        $error("scan shift: chain %0d after edge %0d shows %b, expected %b", chain, edge_index, scan_out[chain], expected);
-                    end
-                    errors++;
-                end
-            end
-            @(negedge clk);
-        end
-
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            $display("scan shift: chain %0d of %0d flops shifted %0d bits", chain, length[chain], PATTERN_BITS);
-        end
-        if (errors) begin
-            $error("scan shift: FAIL, %0d wrong output bits", errors);
-        end else begin
-            $display("scan shift: PASS");
-        end
-        $finish;
-    end
+    scan_shift_check #(.CHAINS(2)) check (
+        .clk      (clk),
+        .scan_en  (scan_en),
+        .scan_in  (scan_in),
+        .scan_out (scan_out)
+    );
 
 endmodule
