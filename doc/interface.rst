@@ -632,8 +632,12 @@ Latency and throughput
   replays. The requirement is at most 17. The bench measures it as the number of
   ``clk`` edges from the transfer of the entry's beat on ``in_`` to the transfer
   of its record on ``out_``.
-* Peak rate: two updates a cycle. The sustained workload must measure at least
-  1.5 updates a cycle.
+* Peak rate: two updates a cycle. Entries that all go to one slice, spread
+  evenly over its four state banks and over the map banks in a fixed order,
+  pass without back-pressure on ``in_`` (bench run ``peak_banks``). With
+  irregular bank orders one slice takes about 1.5 updates a cycle, and
+  ``in_ready`` falls. The sustained workload must measure at least 1.5
+  updates a cycle.
 
 Stage plan (cycle at whose end the entry is registered):
 

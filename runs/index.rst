@@ -111,8 +111,51 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 19 LVS shorts
      - 87,556 with hold cells
 
+   * - Top: routing with the slice's pin edge drawn from its layout
+     - 17eb9ba
+     - ``qt_top``
+     - routed, GDS
+     - -149.8
+     - -28,501
+     - +9.0
+     - 0
+     - 0
+     - not recorded
+   * - Top: SLVT clock tree and the ECO stage
+     - b5c012b, 47cf720
+     - ``qt_top``
+     - ECO, GDS
+     - +24.8
+     - 0
+     - +7.4
+     - 0
+     - 0 (LVS clean in sign-off)
+     - not recorded
+   * - Slice: second whole sign-off run, recorded
+     - 3727caf
+     - ``qt_slice``
+     - sign-off
+     - +90.7
+     - 0
+     - +7.4
+     - 0
+     - 0 (DRC and LVS clean)
+     - 3,268
+
+   * - Whole runs of both levels in make signoff
+     - b297a3c
+     - ``qt_slice``, ``qt_top``
+     - sign-off
+     - +90.7; +27.3
+     - 0; 0
+     - +7.4; +7.0
+     - 0
+     - 0 (DRC and LVS clean); top VDD drop 2.29%
+     - 3,268; 9,659
+
 Records: Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
-run, Top: first whole sign-off run (each in this folder). The slice routing figures are from
+run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
+the ECO stage (each in this folder). The slice routing figures are from
 sign-off's own groups (``--only slack,electrical,clocks,placement,routing,
 macros,grid``); the others are the flow's own reports.

@@ -50,3 +50,32 @@ layout, which was not made. Both stay open in the pending list.
 The power figure (35.4 mW) comes from the workload run and takes the SRAMs at
 the 5 mW of the limits each, with typical-only SRAM views, so the slack near
 the SRAMs, the power and the drop are estimates.
+
+Second whole run, recorded
+--------------------------
+
+Two bench tests were added for the survivors (commit 3727caf): ``peak_banks``
+drives updates that change nothing, spread evenly over one slice's four state
+banks in each of the 24 bank orders, and checks that no beat waits for
+``in_ready``; ``bind_backlog`` queues a bind behind changing updates while
+``out_ready`` is low. The slice's draw then caught 27 of 30 (90%) and 16 of 20
+in control. The whole run ``signoff run signoff/qt_slice.toml -j 4 --record``
+on the same layout passed every check but ``record``, which asked only for
+the stale pending row to go:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 82 s
+   PASS  slack        36 of 36 items passed, 260 s
+   PASS  clocks       10 of 10 items passed, 626 s
+   PASS  power        3 of 3 items passed, 642 s
+   PASS  drc          3 of 3 items passed, 801 s
+   PASS  ir           2 of 2 items passed, 830 s
+   PASS  mutants      2 of 2 items passed, 949 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row qt_slice:record: remove the row
+
+The three survivors left in the 'all' draw are the idle flag ignoring lane 0
+(the crossbar reads it two quiet cycles later, when it is right again) and two
+bits of the queue's age matrix, which change only the order of records of
+different series, an order that the interface leaves free.

@@ -74,3 +74,46 @@ Later lines of the same run:
 
 The clocks, routing, levels and record checks had not reported when this
 record was written.
+
+Second whole run, in make signoff
+---------------------------------
+
+``make signoff RECORD=--record SIGNOFF_JOBS=6`` on commit b297a3c (the pin
+edge drawn from the slice's layout, the SLVT clock tree, the ECO stage and the
+bump sites) built both levels, ran the sign-off command on each and the
+project's own checks. It took 91 minutes. The slice passed every check
+(``SIGNOFF PASS qt_slice``). The top passed all but the drop:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 182 s
+   PASS  mutants      2 of 2 items passed, 1049 s
+   PASS  power        4 of 4 items passed, 2148 s
+   PASS  lvs          7 of 7 items passed, 2259 s
+   PASS  drc          3 of 3 items passed, 2487 s
+           note: the deck ran on 342 of the die's 1710 windows; --seed draws others
+   FAIL  ir           1 of 2 items passed, 2958 s
+           fail drop/VDD: 2.2889 % (at most 2), 16 mV at u_slice0 (181.224, 255.966)
+           note: static, with ideal supplies: VDD at the 160 points of power.sources; VSS at the 160 points of power.sources
+   PASS  slack        36 of 36 items passed, 3234 s
+   PASS  clocks       16 of 16 items passed, 4356 s
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL qt_top (not signed off): 28 passed; failed: ir
+
+Setup slack is +27.3 ps at SS and hold slack +7.0 ps at FF (figures
+``setup_slack_ns`` and ``hold_slack_ns``); the top draws 184.0 mW with the
+slices at their own 35.44 mW each. The LVS shorts and DRC markers of the
+first run are gone. DRC ran on a fifth of the die's windows, as the command
+draws them.
+
+The drop is the first run fed at bump sites instead of the whole strap set.
+Its worst point is the middle of a slice, the farthest from the M9 straps
+that the bumps feed: the M8 and M9 straps, 1.6 um wide every 21.6 um for each
+rail, carry each bump's 6.6 mA sideways over up to 30 um.
+
+The project's own checks in the same run: the scan shift of both levels
+passed (2 chains of 2,167 flops in the slice; 12 chains at the top), the
+four-state check passed, flat timing passed at every corner in both modes
+(+22.7 ps setup at SS, +7.4 ps hold at FF), and the layout targets passed but
+for the top's tree skew (27.3 to 29.1 ps against the flow's 25 ps).

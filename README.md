@@ -17,43 +17,38 @@ pins, and the egress and query crossing at the east.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the slice through
-routing and GDS, and the top through routing and GDS at 888.9 ps are in place.
-A whole sign-off run of the slice passes every group but its mutant draw and
-the record of its figures; the top's first whole run is recorded below, and
-the revision C ECO and the hand-off views are not done. Figures come from commit 74db658 and the runs
-named in `runs/index.rst`.
+The design is not signed off. The RTL is frozen at commit 2b4f7df. Both
+levels are routed with GDS, the top through its ECO stage. `make signoff` ran
+end to end on commit b297a3c: the slice gave SIGNOFF PASS, and the top passed
+every check but the static drop of its VDD rail (2.29% against its 2% share).
+The project's own checks passed but for the top's clock tree skew. The
+revision C ECO and the hand-off views are not done. Figures come from that
+run (`runs/top_signoff.rst`, `runs/slice_signoff.rst`) unless the row names
+another.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained updates per cycle | at least 1.5 | 1.731 | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | bench run `latency` |
-| slice setup and hold slack | at least -45 ps at placement; 0 at sign-off | +43.3 ps placed; routed +90.7 ps setup at SS, +7.4 ps hold at FF | `make qt_slice-place`; whole sign-off run of the routed slice |
-| top setup and hold slack | at least -45 ps at placement; 0 at sign-off | -5.7 ps placed; routed +2.4 ps setup at SS, +7.8 ps hold at FF by the layout tool's extraction | `make qt_top-route` |
-| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | `make qt_slice-synth` |
-| top's own cells at synthesis | 17,000 planned | 37,787 | `make qt_top-synth` |
-| placed cells, whole block | about 109,000 | about 112,900 (4 x 17,148 + 44,300, taps aside) | `make qt_top-place` |
-| slice utilization | 53% | 53.07% at the floorplan, 54.32% placed | `make ci-flow` |
-| slice outline | near-square | 126.576 x 126.360 um | `make qt_slice-floorplan` |
-| top outline, channels | 1.2:1, channels at most 12 um | 449.712 x 374.760 um, 12 um channels | `make qt_top-floorplan` |
-| SLVT share | at most 25% of cells | 2.3% of the slice, 3.2% of the top's own cells | `make ci-flow`, count on the placed top |
-| mutants caught | 85% of 30, 70% of 20 in control | top draw 28 of 30 and 20 of 20; slice draw 23 of 30 (77%) on the bench before c1b4a5d | `signoff run ... --only mutants` on each level |
-| ingress, egress, query budgets | 65%, 40% (52% at revision C), 45% | in the constraints; timed at placement only | |
-| static IR drop | 1% in a slice, 2% at the top | slice passes (sign-off's ir check) | whole sign-off run of the slice |
-| DRC, LVS, routing | clean | slice clean in sign-off; top has no router violations | whole sign-off run of the slice; `make qt_top-route` |
+| slice setup and hold slack | 0 at sign-off | +90.7 ps setup at SS, +7.4 ps hold at FF | slice sign-off |
+| top setup and hold slack | 0 at sign-off | +27.3 ps setup at SS, +7.0 ps hold at FF | top sign-off |
+| flat timing, top and slices | 0 | +22.7 ps setup at SS, +7.4 ps hold at FF, both modes, every corner | `make flat-timing` |
+| slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | slice sign-off |
+| top's own cells at synthesis | 17,000 planned | 37,779 | top sign-off |
+| slice utilization, outline | 53%, near-square | 53.07% at the floorplan, 55.97% routed; 126.576 x 126.360 um | `make layout-targets` |
+| top outline, channels | 1.2:1, channels at most 12 um | 449.712 x 374.760 um (1.20000), channels 11.664 and 12.000 um | `make layout-targets` |
+| SLVT share | at most 25% of cells | 1.08% of the slice, 4.52% of the top's own cells | `make layout-targets` |
+| clock skew over the registers | 25 ps (the flow's setting) | slice 18.6 ps; top 27.3 to 29.1 ps | `make layout-targets` |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | sign-off of each level |
+| coverage | 90% of lines and branches | passes at both levels | sign-off of each level; CI |
+| static IR drop | 1% in a slice, 2% at the top | slice passes; top VSS passes, VDD 2.29% at the bump sites | sign-off of each level |
+| power | | 35.44 mW a slice, 184.0 mW the whole block | sign-off of each level |
+| DRC, LVS, routing | clean | clean at both levels (the top's DRC on the fifth of its windows that the command draws) | sign-off of each level |
+| scan shift, four-state check | pass | pass at both levels | `make signoff` |
 
-Open items are listed in `signoff/pending` with their figures. The runs that
-decided something are recorded in `runs/`.
-
-The top's first whole sign-off run (record in `runs/top_signoff.rst`) failed
-crossings (entries now listed), LVS (19 shorts) and DRC (spacing markers), both at the slices' pin edges, and
-setup at the slow corner by 2.9 ps on the `in_` ports; the rest that it had
-reached passed.
-
-Not done yet: a top run with the slices loaded by their own power in the drop
-analysis, flat timing across the hierarchy, `make signoff`, coverage in CI and
-the RTL freeze, the revision C ECO and its comparison of databases, and the
-hand-off views of both revisions.
+Open items are listed in `signoff/pending` with their figures, and the runs
+that decided something are recorded in `runs/`. `runs/signoff.csv` holds the
+figures that run recorded.
 
 Known weaknesses:
 
@@ -62,20 +57,32 @@ Known weaknesses:
   loop of 12 entries limits it; the sustained workload, spread over four
   slices, is not affected.
 * Replay latency is 16 cycles against the limit of 17, one cycle of margin.
-* The routed top holds +2.4 ps of setup at the slow corner by the layout
-  tool's own extraction; sign-off's extraction decides it.
+* The `in_` ports have a narrow window between setup at SS and hold at FF:
+  the derates take 10% of the clock latency at each end. A placement change
+  once moved them from +2.4 ps to -150 ps with the stock clock tree; the SLVT
+  tree and the ECO stage (`runs/top_port_window.rst`) hold them at +27.3 ps
+  in sign-off.
+* The top's tree skew over its registers is 27 to 29 ps against the flow's
+  25 ps; the port registers lie within -12.2 and +4.6 ps of the mean.
+* The top's VDD drop at its bump sites is 2.29%, over its 2% share; the M8
+  and M9 straps carry each bump's current sideways to the middle of the
+  slices.
 * Scan chains are stitched by location before the clock tree, so about half
-  the chain links need a hold cell (3,213 in each slice, 11,391 at the top).
+  the chain links need a hold cell.
 * The query reset handshake is covered by random simulation with thousands of
   resets a run, not by a formal proof. A query leaves its slice within about
   13 `qclk` cycles, so no bench run holds one there across two `qrst_n`
   pulses.
 * Power-up needs `rst_n` asserted; `qrst_n` alone leaves the `clk` side's
   query counts unknown.
-* Two mutants of the top's draw survive (the expander's pair eligibility for
-  window slots 2 and 3, and a slice's idle during a snapshot). Both are masked
-  by other logic by our reasoning, which no proof has confirmed. The replay
-  queue's eighth slot was never reached by the bench.
+* Mutants that survive: at the top, the expander's pair eligibility for window
+  slots 2 and 3 and a slice's idle during a snapshot; in the slice, its idle
+  flag ignoring lane 0, two bits of the queue's age matrix, which change only
+  the order of records of different series, and four record and counter
+  mutants that change only timing under contention or power. We hold these
+  to be masked by other logic or outside what the interface defines, by
+  reasoning that no proof has confirmed. The replay queue's eighth slot was
+  never reached by the bench.
 * Slack near the SRAMs, power and drop rest on the SRAMs' typical-only views
   and on the 5 mW and 4 mW of the limits, so they are estimates.
 
@@ -83,9 +90,15 @@ Known weaknesses:
 
 The test command is `make ci`. It runs the project's sign-off checks of
 the function (lock, design, bench and mutants at the top, lock, design and
-bench at the slice), the four-state power-up check, the slice flow through
-placement with its floorplan and scan checks and the equivalence proof of the
-placed netlist, and the early constraint checks of both levels.
+bench at the slice, coverage at both), the four-state power-up check, the
+slice flow through placement with its floorplan and scan checks and the
+equivalence proof of the placed netlist, and the early constraint checks of
+both levels.
+
+`make signoff` builds both levels from the sources to GDS, the top's ECO
+included, and runs the sign-off command on each level, the scan shift
+simulation, the four-state check, flat timing and the layout target checks.
+It runs outside CI.
 
 Other targets:
 
@@ -94,6 +107,9 @@ Other targets:
 | `make qt_slice-place` | slice synthesis, floorplan, power grid and placement |
 | `make qt_slice-abstract` | slice LEF and Liberty per corner for the top |
 | `make qt_top-place` | top synthesis, floorplan, power grid and placement |
+| `make qt_top-gds` | top through clock tree, routing, ECO and GDS |
+| `make flat-timing` | the top and the slices timed flat, every corner |
+| `make layout-targets` | the layout targets that sign-off does not measure |
 | `make xcheck` | four-state power-up check of `qt_top` |
 
 Every stage is redone only when the content of its inputs changes. Results go
