@@ -26,8 +26,11 @@ set rail_width 0.018
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.800 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.288 pitch 10.800 offset 2.000}
-set strap_m8 {width 1.600 spacing 1.600 pitch 21.600 offset 4.000}
-set strap_m9 {width 1.600 spacing 1.600 pitch 21.600 offset 4.000}
+# Fed at bumps 61 um apart for each rail, M8 and M9 at a 21.6 um pitch left
+# the middle of a slice 2.29% down on VDD; at 10.8 um they carry the current
+# sideways at half the resistance.
+set strap_m8 {width 1.600 spacing 1.600 pitch 10.800 offset 4.000}
+set strap_m9 {width 1.600 spacing 1.600 pitch 10.800 offset 4.000}
 set cut_pitch_m6_m7 0.080       ;# um, the deck wants 45 nm between V6 cuts, the LEF only 34
 set cut_pitch_m8_m9 0.114       ;# um, denser V8 arrays fail the GDS wire check
 
