@@ -153,6 +153,17 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0 (DRC and LVS clean); top VDD drop 2.29%
      - 3,268; 9,659
 
+   * - Top: whole run with the denser M8 and M9 mesh
+     - 6eaa202
+     - ``qt_top``
+     - sign-off
+     - +28.1
+     - 0
+     - +6.9
+     - 0
+     - 0 (DRC and LVS clean); drop 1.29% VDD, 1.17% VSS
+     - 9,651
+
 Records: Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and

@@ -23,16 +23,16 @@ qt_top,bench_slice_updates_per_cycle,1.532
 qt_top,bench_steady_end_ns,11423.7
 qt_top,bench_steady_start_ns,8759.7
 qt_top,bench_sustained_updates_per_cycle,1.731
-qt_top,cell_area_um2,9659.42
+qt_top,cell_area_um2,9650.95
 qt_top,core_area_um2,166758
 qt_top,die_area_um2,168534
 qt_top,excepted_endpoints,908
 qt_top,exceptions,15
-qt_top,hold_slack_ns,0.00697
+qt_top,hold_slack_ns,0.006871
 qt_top,max_delays_ns,0.888889
 qt_top,period_ns,0.888889
-qt_top,power_mw,183.997
-qt_top,setup_slack_ns,0.02726
+qt_top,power_mw,184.008
+qt_top,setup_slack_ns,0.028061
 qt_top,synth_cells,37779
 qt_top,timed_endpoints,67388
-qt_top,wire_length_um,960513
+qt_top,wire_length_um,960496

@@ -117,3 +117,32 @@ passed (2 chains of 2,167 flops in the slice; 12 chains at the top), the
 four-state check passed, flat timing passed at every corner in both modes
 (+22.7 ps setup at SS, +7.4 ps hold at FF), and the layout targets passed but
 for the top's tree skew (27.3 to 29.1 ps against the flow's 25 ps).
+
+Third whole run, after the mesh change
+--------------------------------------
+
+Commit 6eaa202 halved the pitch of the M8 and M9 straps (10.8 um for each
+rail). The whole run ``signoff run signoff/qt_top.toml -j 8 --record`` took 82
+minutes. It passed 28 checks and failed one:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1561 s
+   PASS  drc          3 of 3 items passed, 2127 s
+   FAIL  ir           2 of 3 items passed, 4733 s
+           fail pending/*: nothing fails under the pending row qt_top:ir: remove the row
+   PASS  routing      6 of 6 items passed, 4927 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL qt_top (not signed off): 28 passed; failed: ir
+
+The one failure is the pending row of the old drop, which the run read when
+it started. The drop itself is 1.29% on VDD (9.05 mV) and 1.17% on VSS, under
+the 2% share, against 2.29% with the sparser mesh. Setup slack is +28.1 ps at
+SS and hold slack +6.9 ps at FF. After the row was removed, a run of the drop
+check alone (``--only ir``) gave the result listed below.
+
+The project's own checks on this layout, run by hand since ``make signoff``
+ran on the previous one: the top's scan shift and the four-state check
+passed, flat timing passed at every corner in both modes (+26.2 ps setup at
+SS, +7.4 ps hold at FF), and the layout targets passed but for the tree skew
+(25.9 ps at SS, 26.7 ps at TT, 28.5 ps at FF).

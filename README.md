@@ -21,9 +21,12 @@ The design is not signed off. The RTL is frozen at commit 2b4f7df. Both
 levels are routed with GDS, the top through its ECO stage. `make signoff` ran
 end to end on commit b297a3c: the slice gave SIGNOFF PASS, and the top passed
 every check but the static drop of its VDD rail (2.29% against its 2% share).
-The project's own checks passed but for the top's clock tree skew. The
-revision C ECO and the hand-off views are not done. Figures come from that
-run (`runs/top_signoff.rst`, `runs/slice_signoff.rst`) unless the row names
+Commit 6eaa202 halved the pitch of the top's M8 and M9 mesh; the top's next
+whole run passed 28 checks, with the drop at 1.29% on VDD and 1.17% on VSS,
+and failed only on the pending row of the old drop, which it had read when it
+started. The project's own checks pass but for the top's clock tree skew. The
+revision C ECO and the hand-off views are not done. Figures come from those
+runs (`runs/top_signoff.rst`, `runs/slice_signoff.rst`) unless the row names
 another.
 
 | target | limit | measured | run |
@@ -31,17 +34,17 @@ another.
 | sustained updates per cycle | at least 1.5 | 1.731 | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | bench run `latency` |
 | slice setup and hold slack | 0 at sign-off | +90.7 ps setup at SS, +7.4 ps hold at FF | slice sign-off |
-| top setup and hold slack | 0 at sign-off | +27.3 ps setup at SS, +7.0 ps hold at FF | top sign-off |
-| flat timing, top and slices | 0 | +22.7 ps setup at SS, +7.4 ps hold at FF, both modes, every corner | `make flat-timing` |
+| top setup and hold slack | 0 at sign-off | +28.1 ps setup at SS, +6.9 ps hold at FF | top sign-off, commit 6eaa202 |
+| flat timing, top and slices | 0 | +26.2 ps setup at SS, +7.4 ps hold at FF, both modes, every corner | `make flat-timing`, commit 6eaa202 |
 | slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | slice sign-off |
 | top's own cells at synthesis | 17,000 planned | 37,779 | top sign-off |
 | slice utilization, outline | 53%, near-square | 53.07% at the floorplan, 55.97% routed; 126.576 x 126.360 um | `make layout-targets` |
 | top outline, channels | 1.2:1, channels at most 12 um | 449.712 x 374.760 um (1.20000), channels 11.664 and 12.000 um | `make layout-targets` |
 | SLVT share | at most 25% of cells | 1.08% of the slice, 4.52% of the top's own cells | `make layout-targets` |
-| clock skew over the registers | 25 ps (the flow's setting) | slice 18.6 ps; top 27.3 to 29.1 ps | `make layout-targets` |
+| clock skew over the registers | 25 ps (the flow's setting) | slice 18.6 ps; top 25.9 to 28.5 ps | `make layout-targets`, commit 6eaa202 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | sign-off of each level |
 | coverage | 90% of lines and branches | passes at both levels | sign-off of each level; CI |
-| static IR drop | 1% in a slice, 2% at the top | slice passes; top VSS passes, VDD 2.29% at the bump sites | sign-off of each level |
+| static IR drop | 1% in a slice, 2% at the top | slice passes; top 1.29% on VDD and 1.17% on VSS at the bump sites (2.29% on VDD before commit 6eaa202) | sign-off of each level |
 | power | | 35.44 mW a slice, 184.0 mW the whole block | sign-off of each level |
 | DRC, LVS, routing | clean | clean at both levels (the top's DRC on the fifth of its windows that the command draws) | sign-off of each level |
 | scan shift, four-state check | pass | pass at both levels | `make signoff` |
@@ -60,13 +63,12 @@ Known weaknesses:
 * The `in_` ports have a narrow window between setup at SS and hold at FF:
   the derates take 10% of the clock latency at each end. A placement change
   once moved them from +2.4 ps to -150 ps with the stock clock tree; the SLVT
-  tree and the ECO stage (`runs/top_port_window.rst`) hold them at +27.3 ps
+  tree and the ECO stage (`runs/top_port_window.rst`) hold them at +28.1 ps
   in sign-off.
-* The top's tree skew over its registers is 27 to 29 ps against the flow's
-  25 ps; the port registers lie within -12.2 and +4.6 ps of the mean.
-* The top's VDD drop at its bump sites is 2.29%, over its 2% share; the M8
-  and M9 straps carry each bump's current sideways to the middle of the
-  slices.
+* The top's tree skew over its registers is 26 to 29 ps against the flow's
+  25 ps; the port registers lie within -11.1 and +4.5 ps of the mean.
+* The top's drop rests on an assumed bump array (16 um pads at 43.2 um,
+  VDD and VSS alternating), which the chip's real bump plan must match.
 * Scan chains are stitched by location before the clock tree, so about half
   the chain links need a hold cell.
 * The query reset handshake is covered by random simulation with thousands of
