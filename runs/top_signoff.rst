@@ -138,8 +138,13 @@ minutes. It passed 28 checks and failed one:
 The one failure is the pending row of the old drop, which the run read when
 it started. The drop itself is 1.29% on VDD (9.05 mV) and 1.17% on VSS, under
 the 2% share, against 2.29% with the sparser mesh. Setup slack is +28.1 ps at
-SS and hold slack +6.9 ps at FF. After the row was removed, a run of the drop
-check alone (``--only ir``) gave the result listed below.
+SS and hold slack +6.9 ps at FF. After the row was removed, the drop check
+alone (``signoff run signoff/qt_top.toml --only ir -j 6``) passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1586 s
+   SIGNOFF PARTIAL qt_top (not signed off): 1 passed
 
 The project's own checks on this layout, run by hand since ``make signoff``
 ran on the previous one: the top's scan shift and the four-state check

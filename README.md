@@ -24,7 +24,7 @@ every check but the static drop of its VDD rail (2.29% against its 2% share).
 Commit 6eaa202 halved the pitch of the top's M8 and M9 mesh; the top's next
 whole run passed 28 checks, with the drop at 1.29% on VDD and 1.17% on VSS,
 and failed only on the pending row of the old drop, which it had read when it
-started. The project's own checks pass but for the top's clock tree skew. The
+started; with the row gone, the drop check alone passed. The project's own checks pass but for the top's clock tree skew. The
 revision C ECO and the hand-off views are not done. Figures come from those
 runs (`runs/top_signoff.rst`, `runs/slice_signoff.rst`) unless the row names
 another.
