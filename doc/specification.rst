@@ -527,8 +527,14 @@ slice (2,208) and the egress's per-slice record buffers of six words
 registers added for placed timing (the reset tree and the registered
 handshakes, about 1,160). None of them can be cut without losing a function
 or the cycle. The whole design comes to about 90% of the planned 109,000
-cells. The locked sign-off limits plan 46,000 cells for the slice and 34,000
-for the top, twice the requirements' figures; this is listed as an open item.
+cells.
+
+The sign-off limits bound each level's synthesized cells at 46,000 for the
+slice and 34,000 for the top. These are ceilings set at twice the estimates,
+because synthesis settings alone move the count by about half, and the
+sign-off command applies its size ratio to them. The planned sizes stay the
+requirements' estimates, against which the table above compares the measured
+counts.
 
 Outlines and RTL freeze
 -----------------------

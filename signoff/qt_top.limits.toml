@@ -72,3 +72,8 @@ min = 1.5
 [[goal]]
 figure = "bench_entry_to_record_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+min = 168534.0
+max = 168534.2
