@@ -49,7 +49,7 @@ endef
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) BUILD_ROOT=$(BUILD_ROOT) \
     THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-flow_inputs = $(wildcard flow/common/*.tcl) flow/$(1)/config.tcl $(wildcard constraints/$(1)_*.sdc)
+flow_inputs = $(wildcard flow/common/*.tcl) flow/$(1)/config.tcl $(addprefix constraints/$(1)_,drivers.sdc func.sdc shift.sdc)
 
 # SYNTHESIS
 SYNTH_TARGETS := $(addsuffix -synth,$(LEVELS))

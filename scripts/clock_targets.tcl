@@ -8,6 +8,10 @@ source flow/common/platform.tcl
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level/config.tcl"}]
 source $settings
 set ::clock_tree_built 1
+# A revision of the top reads its own constraints.
+if {[info exists ::env(CONSTRAINT_LEVEL)]} {
+    set level $::env(CONSTRAINT_LEVEL)
+}
 source flow/common/constraints.tcl
 read_spef $build_dir/$stage.spef
 set failures 0
@@ -114,8 +118,9 @@ foreach clock [lmap object [all_clocks] {get_full_name $object}] {
     set skew [expr {$high - $low}]
     report_figure $clock/insertion [format "%d registers, arrival %.1f min, %.1f mean, %.1f max ps" \
         [llength $register_arrivals] $low $mean $high]
-    report_target $clock/skew [expr {$skew <= $clock_max_skew}] \
-        [format "%.1f ps over the registers (at most %.1f), earliest %s, latest %s" $skew $clock_max_skew \
+    set budget [expr {[info exists clock_skew_budget] ? $clock_skew_budget : $clock_max_skew}]
+    report_target $clock/skew [expr {$skew <= $budget}] \
+        [format "%.1f ps over the registers (at most %.1f), earliest %s, latest %s" $skew $budget \
             [lindex $register_arrivals 0 1] [lindex $register_arrivals end 1]]
     if {[llength $port_arrivals]} {
         lassign [summary $port_arrivals] port_low port_mean port_high

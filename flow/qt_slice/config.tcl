@@ -41,8 +41,10 @@ set clock_sink_slew 60.0        ;# ps at register clock pins, slow corner
 
 # TIMING REPAIR
 # Routing costs setup at the slow corner and sign-off extracts afresh, so the
-# repairs keep some slack in hand at both corners.
-set setup_margin 10.0           ;# ps
+# repairs keep some slack in hand at both corners. The setup repair stops once
+# every path has its margin, so the margin is what the slice keeps for flat
+# timing: with 10 ps the counters' carry paths routed at +30 ps.
+set setup_margin 80.0           ;# ps
 set hold_margin 2.0             ;# ps, on top of the 8 ps hold uncertainty
 set routed_hold_margin 2.0      ;# ps, on extracted wires
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -12,6 +12,12 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 global_connect
 detailed_placement
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed. Reordered
+# now, each chain runs through one leaf's flops before it moves to the next,
+# and hold repair then mends only the links between leaves.
+source flow/common/scan_reorder.tcl
+
 # SRAM CLOCKS
 # The tree builder gives each SRAM a leaf buffer of its own within the
 # register tree and balances it with the registers. A separate macro tree

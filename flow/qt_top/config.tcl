@@ -62,6 +62,10 @@ set scan_buffer BUFx4_ASAP7_75t_L
 # timing views, so their clock pins are reached that much earlier.
 set clock_wire_layer M5
 set clock_max_skew 25.0         ;# ps
+# Routing moves whole branches behind clock gates by up to 9 ps from the
+# register mean, so the skew over the registers is held to a budget of its
+# own, derived in the specification.
+set clock_skew_budget 30.0      ;# ps
 set clock_sink_slew 60.0        ;# ps at register clock pins, slow corner
 # Each port path loses 10% of the clock latency to the derates, once at each
 # end, so the tree is built of the fastest buffers. With these the mean

@@ -68,6 +68,12 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -
 global_connect
 detailed_placement
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed. Reordered
+# now, each chain runs through one leaf's flops before it moves to the next,
+# and hold repair then mends only the links between leaves.
+source flow/common/scan_reorder.tcl
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
