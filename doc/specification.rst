@@ -299,6 +299,31 @@ view, and the port registers on all edges are held to the port skew limit. The
 clock, reset and scan pins stay on the west edge in both pin revisions, so the
 ECO does not move a clock root.
 
+Clock skew budget
+~~~~~~~~~~~~~~~~~
+
+We hold the skew over the top's ``clk`` registers to 30 ps at every corner,
+and the skew between two registers joined by a direct link to 15 ps. Both
+numbers come from the routed top's timing:
+
+* Hold. The shortest register-to-register path is a scan link, from QN to the
+  next register's SI with no logic between. At FF such a link between two
+  registers on one clock leaf has 16.8 ps of hold slack (median over the
+  links, 8.9 ps the least) after the 8 ps hold uncertainty. Two linked
+  registers more than about 15 ps apart therefore need a delay cell. The
+  chains are ordered by clock leaf, so only the links between leaves meet
+  that skew, and hold repair mends them.
+* Setup. Paths are timed with the tree as built, so skew is in every slack.
+  The port budgets count from the register nearest the mean arrival, and the
+  worst setup slack at SS is between 26 and 31 ps in the routed top. A
+  branch that lands half the budget (15 ps) from the mean can cost a port
+  path at most that much and leaves it positive.
+
+The tree is balanced on estimated wires, and routing moves whole branches
+behind clock gates by -7 to +9 ps from the register mean, a different set at
+each corner. These branches, not single registers, set the skew. The layout
+target check reports the skew at each corner against this budget.
+
 Both resets are asynchronous inputs. Each is sampled by a two-register
 synchronizer in its domain and acts synchronously, because no ASAP7 scan
 register has an asynchronous reset. Both clocks must run during either reset.
@@ -588,3 +613,80 @@ two to four repeaters on each net, that comes to 310 to 620 cells
 
 The ECO has a sign-off configuration of its own (``qt_top_eco``) with the same
 limits and the frozen items listed.
+
+Revision C
+----------
+
+Revision C is built by a script on the base's final database
+(``build/qt_top/eco.odb``), never on a rebuilt top, and its results go to
+``build/qt_top_eco`` under the base's names (``eco.odb``, ``eco.def``,
+``eco.v``, ``eco.spef`` and ``final.gds``). The base's RTL and scripts are not
+touched, so ``make`` rebuilds the base as before and the ECO follows it. No
+RTL or test change is needed, so there is no patch.
+
+The script finds the ``q_`` ports and the query boundary registers by name
+and connection, not by position:
+
+* On each ``q_`` port it follows the buffers from the port to the first
+  logic cell or register. The buffer on the port's own net stays as the port
+  buffer, and the other buffers on that path are removed, because they served
+  the route to the south edge.
+* Each pin moves to the north edge at the x of its south place, on the same
+  layer and with the same size, so the order along the edge stays. Its port
+  buffer moves to the top row below it.
+* The repairs then buffer and size only the ``q_`` paths, because every
+  other instance and net is marked dont_touch while they run. The wire limit
+  is 80 um, setup is repaired at the slow corner with a 20 ps margin and hold
+  at the fast corner with 4 ps. No register is added.
+* Only new and changed cells are legalized, with all others locked. The nets
+  of those cells and of the moved pins lose their wires and are routed again
+  with the incremental global route and the detailed router.
+
+The constraints of revision C are files of their own beside the base's, one
+for each mode and one for the port drivers. Only the functional file
+differs, in the egress budgets:
+
+============= ====================== ====================== ======================
+interface     base (revision B)      revision C             clock
+============= ====================== ====================== ======================
+``out_``      355.556 ps (40%)       462.222 ps (52%)       ``clk``
+``out_ready`` 355.556 ps (40%)       462.222 ps (52%)       ``clk``
+``q_``        562.5 ps (45%)         562.5 ps (45%)         ``qclk``
+============= ====================== ====================== ======================
+
+The sign-off configuration ``qt_top_eco`` has the locked limits of the top
+with the ``out_*`` entry at 52%, and nothing else changed:
+
+.. code-block:: diff
+
+   @@ -42,8 +42,8 @@
+    [[timing.port]]
+    name = "out_*"
+    modes = ["func"]
+   -input_pct = [0.0, 40.0]
+   -output_pct = [0.0, 40.0]
+   +input_pct = [0.0, 52.0]
+   +output_pct = [0.0, 52.0]
+    driver = "BUFx4_ASAP7_75t_L"
+    load_ff = 5.0
+
+Its frozen table starts from the base's final database, read as the DEF
+written with it, because the sign-off command's layout tool cannot read the
+layout tool's database. It keeps the ports, the logic, the clock tree and
+the outline. Pins, pin order and placement change by design. A goal holds
+cells added, removed, resized and moved together to at most 1,500. The frozen
+check does not compare register locations, so a script of ours compares
+every register, clock gate and macro of the two databases and fails on any
+that moved, went or is new.
+
+``make signoff`` builds the ECO after the base, runs the sign-off command on
+``qt_top_eco`` as on the other two configurations, and then runs the checks
+of revision C (``make qt_top_eco-checks``): the register comparison, the
+equivalence checker on the revised netlist against the RTL, flat timing with
+the slices, the layout targets and the scan shift simulation. The four-state
+simulation runs on the RTL, which both revisions share, so it runs once.
+
+On the base of commit 4548d18 the ECO added 347 cells, removed 85, resized
+201 and moved 189 (822 in all), and every revision C interface meets its
+budget at every corner, the worst being +46.8 ps on ``out_ready`` at the slow
+corner (run record *Top: revision C by ECO*).

@@ -164,7 +164,18 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0 (DRC and LVS clean); drop 1.29% VDD, 1.17% VSS
      - 9,651
 
-Records: Slice: first placement, Top: first placement, Slice: clock tree,
+   * - Both levels: scan chains ordered by clock leaf
+     - 70249ab
+     - ``qt_slice``, ``qt_top``
+     - routed; ECO stage at the top
+     - +134.5; +31.1
+     - 0; 0
+     - +7.9; +8.9
+     - 0
+     - 0
+     - 3,103; 9,010
+
+Records: Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
 the ECO stage (each in this folder). The slice routing figures are from
