@@ -69,29 +69,42 @@ dict for {clock indexes} $scan_chains {
 }
 
 # CHAIN OUTPUTS
-# The scan output port, or the first buffer on its way, is the load that the
-# last flop of a chain drives.
+# The load that the last flop of a chain drives is the scan output port, or
+# the buffer nearest the flop among those that drive only the way to the
+# port. A buffer that also drives logic stays on the old flop, and the new
+# last flop joins the way below it.
 proc chain_output_load {index last} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_out\[$index\]"]
     set net [$port getNet]
     set load $port
+    set exclusive 1
+    set found 0
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             error "scan reorder: scan_out\[$index\] has no driver"
         }
         if {[$driver getInst] eq $last} {
-            return $load
+            set found 1
+            break
         }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [buffer_output [$driver getInst]] eq "NULL"} {
+        if {[buffer_output [$driver getInst]] eq "NULL"} {
             error "scan reorder: scan_out\[$index\] is not driven from the chain's last flop"
         }
-        set load $input
-        set net [$input getNet]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$loads != 1} {
+            set exclusive 0
+        }
+        if {$exclusive} {
+            set load [[$driver getInst] findITerm A]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    error "scan reorder: scan_out\[$index\] is too deep behind buffers"
+    if {!$found} {
+        error "scan reorder: scan_out\[$index\] is too deep behind buffers"
+    }
+    return $load
 }
 
 # ORDER BY CLOCK LEAF
