@@ -54,7 +54,7 @@
       "+test=latency,peak_banks",
       "+test=order_full,bind_backlog",
       "+test=random_ready",
-      "+test=replay_load",
+      "+test=replay_load,replay_full",
       "+test=config_mid",
       "+test=counters",
       "+test=queries",

@@ -38,8 +38,10 @@ plan.
        slot and its bank ahead of newer entries, and at most one new entry is
        picked on another bank. No SRAM output reaches an SRAM address or the
        expander in the same cycle.
-     - ``replay_load`` (order and latency under full load), placed timing of
-       ``qt_top``
+     - ``replay_load`` (order and latency under full load), ``replay_full``
+       (all eight replay slots filled behind a waiting crossbar head, then
+       released with order per series and a bound on the last replayed
+       record), placed timing of ``qt_top``
    * - 3
      - A beat is on the ``out_`` pins with ``out_ready`` low. The output
        registers load on a choice made from the ready of the cycle before, so
@@ -144,12 +146,11 @@ plan.
      - No epoch bit. The ``clk`` side drops answers while it is stopped and
        does not release until its count of queries outstanding in the slices
        is zero.
-     - ``reset_q`` (``qrst_n`` at each offset of a query's round trip,
-       including while the query is in a slice, and two pulses back to back).
-       A query leaves its slice within about 13 ``qclk`` cycles, because it
-       takes its bank ahead of new picks, so the bench cannot hold one there
-       across two pulses of the minimum length; a copy of the design that
-       releases without draining was caught by ``reset_q``
+     - ``reset_q`` (``qrst_n`` at each offset of a query's round trip, and
+       two pulses of the minimum length back to back while four queries wait
+       in slice 0 behind write-backs on their banks). In some of those trials
+       a query enters the slice before the first pulse falls and answers after
+       the second has fallen, and its answer is dropped
    * - 14
      - The top's locked power table names only the 16 mW of the map SRAMs,
        while 80 mW of slice SRAMs and the slice cells flow through the top's

@@ -15,6 +15,10 @@ Conventions
 * A transfer on a valid/ready interface happens on a rising edge at which both
   valid and ready are high. Valid never waits for ready. Once valid is high, the
   data stays stable until the transfer.
+* While its valid is low, the data of a port carry no meaning and may change
+  in any cycle. This holds for the streams, the query port and the slice ports
+  that have a valid but no ready (``record_data``, ``answer_index`` and
+  ``answer_data``).
 * The streams carry 128-bit words, two per beat. Word 0 is ``[127:0]`` and comes
   first; word 1 is ``[255:128]``. Words are packed without gaps: word 1 is valid
   only when word 0 is.
@@ -602,6 +606,14 @@ Order of results
      - order free
    * - change records of one series
      - in stream order
+   * - operations of one slice on different state banks
+     - the order in which the slice picks them is free. Operations of one index
+       keep stream order
+   * - records that meet at a slice's record port, in the egress or behind a
+       full queue
+     - the cycle in which each record leaves is free, within the order rules
+       above. The latencies under Latency and throughput hold without
+       contention only
    * - map write or bind against entries
      - a configuration message takes effect after every entry before it in the
        stream has finished its lookup, including a replay, and before any entry

@@ -1148,6 +1148,103 @@ module qt_tb;
     wait_drained(DRAIN_LIMIT);
   endtask
 
+  // REPLAY QUEUE FULL
+  // Spaced updates to slice 1 use up its queue credits while records can't leave, so the pair
+  // that follows waits at the crossbar head. Four pairs of entries that all replay then fill the
+  // crossbar pair queue behind it, and their eight replays reach the replay queue after the issue
+  // has closed. Of the four trials, those with 25 and 26 spaced updates keep all eight replay slots
+  // filled through the hold.
+  localparam int REPLAY_HOLD_CYCLES = 24;
+
+  // Once out_ready rises, the credit loop from the egress back to the crossbar head takes about
+  // ten cycles, the eighth replay issues seven cycles after the first, and a replay reaches out_
+  // ten cycles after its issue.
+  localparam int REPLAY_RELEASE_LIMIT = 32;
+
+  int replay_release_worst = 0;
+
+  task automatic fill_replay_queue(int fill, logic [31:0] stall [2], logic [31:0] spill [4]);
+    logic [31:0] ids [$];
+    int indexes [4];
+    int waited;
+    out_ready_percent = 0;
+    for (int k = 0; k < fill; k++) begin
+      ids = '{stall[k % 2]};
+      send_quote(ids, 100);
+      wait_clk(6);
+    end
+
+    // A map write that changes nothing empties the window, so the quote is paired as written
+    send_map_write(8191, planner.map_word[8191]);
+    ids = '{stall[0], stall[1], spill[0], spill[1], spill[2], spill[3], spill[0], spill[1], spill[2], spill[3]};
+    push_word(1'b1, quote_header(ids.size(), next_stamp));
+    next_stamp++;
+    push_word(1'b0, make_entry(ids[0], 100));
+    push_word(1'b0, make_entry(ids[1], 0));
+    for (int k = 2; k < ids.size(); k++) begin
+      push_word(1'b0, make_entry(ids[k], 100));
+    end
+    while (stream_words.size() > 0 || in_valid) begin
+      @(posedge clk);
+    end
+    wait_clk(REPLAY_HOLD_CYCLES);
+
+    // Each series has two replayed entries, whose records the model holds to stream order
+    foreach (spill[k]) begin
+      indexes[k] = index_of[spill[k]];
+    end
+    out_ready_percent = 100;
+    waited = 0;
+    while (model.owed_record[indexes[0]].size() + model.owed_record[indexes[1]].size()
+           + model.owed_record[indexes[2]].size() + model.owed_record[indexes[3]].size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        abort("records of the replayed entries not out 1,000 cycles after out_ready rose");
+      end
+    end
+    if (waited > REPLAY_RELEASE_LIMIT) begin
+      fail($sformatf("%0d spaced updates: last replayed record out %0d cycles after out_ready rose, over %0d",
+                     fill, waited, REPLAY_RELEASE_LIMIT));
+    end
+    if (waited > replay_release_worst) begin
+      replay_release_worst = waited;
+    end
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
+  task automatic run_replay_full();
+    logic [31:0] stall [2];
+    logic [31:0] spill [4];
+    logic [31:0] id;
+    int banks_found;
+    int attempt;
+
+    // One series in its secondary bucket on each primary map bank, in slices 2 and 3
+    banks_found = 0;
+    attempt = 0;
+    while (banks_found != 15) begin
+      id = track_secondary(3800 - 4 * attempt, 3801 - 4 * attempt, 2560 + 512 * (attempt % 2) + attempt);
+      if ((banks_found & (1 << int'(primary_bucket(id) >> 11))) == 0) begin
+        spill[primary_bucket(id) >> 11] = id;
+        banks_found = banks_found | (1 << int'(primary_bucket(id) >> 11));
+      end
+      attempt++;
+    end
+    stall[0] = track_on_map_bank(0, 1536);
+    stall[1] = track_on_map_bank(1, 1541);
+    send_map_updates();
+    wait_drained(DRAIN_LIMIT);
+
+    for (int fill = 24; fill < 28; fill++) begin
+      fill_replay_queue(fill, stall, spill);
+    end
+    $display("replay queue full: last replayed record out at most %0d cycles after out_ready rose",
+             replay_release_worst);
+    send_counter_read();
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
   // Configuration messages between quotes, all in flight together
   task automatic run_config_mid();
     logic [31:0] base [$];
@@ -1596,7 +1693,56 @@ module qt_tb;
       query_words.push_back(index_of[busy[trial]]);
       wait_drained(DRAIN_LIMIT);
     end
+
+    // Queries held in slice 0 through two pulses, the first at each qclk offset from the last query
+    for (int trial = 0; trial < 24; trial++) begin
+      hold_query_across_pulses(trial % 8);
+    end
     send_counter_read();
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
+  // Updates that change nothing keep state banks 0 and 1 of slice 0 busy, and four queries
+  // alternate between those banks. A query waits for the write-backs already picked on its bank,
+  // while the bank of the next query is still picked, so the waits add up and the last query
+  // stays about nine clk cycles in the slice. The second pulse starts one qclk edge after the
+  // first ends, so both fall while that query is still there.
+  task automatic hold_query_across_pulses(int offset);
+    int sent;
+    logic [31:0] ids [$];
+    logic [31:0] by_map_bank [4][$];
+    foreach (tracked_ids[k]) begin
+      if (index_of[tracked_ids[k]] < 1024 && index_of[tracked_ids[k]] % 4 < 2
+          && !in_secondary.exists(tracked_ids[k])) begin
+        by_map_bank[primary_bucket(tracked_ids[k]) >> 11].push_back(tracked_ids[k]);
+      end
+    end
+    for (int q = 0; q < 8; q++) begin
+      ids.delete();
+      for (int k = 0; k < 32; k++) begin
+        ids.push_back(by_map_bank[k % 4][random_below(by_map_bank[k % 4].size())]);
+      end
+      send_quote(ids, 0);
+    end
+    wait_clk(60);
+
+    sent = queries_sent;
+    for (int k = 0; k < 4; k++) begin
+      query_words.push_back(4 * random_below(64) + k % 2);
+    end
+    while (queries_sent < sent + 4) begin
+      @(posedge qclk);
+    end
+    repeat (offset) @(posedge qclk);
+    pulse_qrst(4, 0.9);
+    pulse_qrst(4, 0.05);
+    while (qrst_phase != 0) begin
+      @(posedge qclk);
+    end
+
+    // A held answer let out after the release would come where this query's answer is due
+    query_flush = 1'b0;
+    query_words.push_back(4 * random_below(64) + 2);
     wait_drained(DRAIN_LIMIT);
   endtask
 
@@ -1866,6 +2012,7 @@ module qt_tb;
         "order_full": run_order_full();
         "random_ready": run_random_ready();
         "replay_load": run_replay_load();
+        "replay_full": run_replay_full();
         "config_mid": run_config_mid();
         "counters": run_counters();
         "queries": run_queries();

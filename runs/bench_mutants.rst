@@ -1,0 +1,250 @@
+Bench: mutant survivors and two review corners
+==============================================
+
+The bench of commit 3727caf left three survivors in each level's draw over all
+modules and four in the slice's control draw. We worked through every survivor
+at the level where it survives, and added two directed tests for corners of
+the design review that no run had reached: the eighth slot of the map's
+replay queue (finding 2) and a query held in a slice across two ``qrst_n``
+pulses (finding 13). The mutant draws are the sign-off command's own and were
+not changed.
+
+Runs
+----
+
+The figures before are those of the last whole sign-off run of each level
+(``build/signoff/qt_slice`` and ``build/signoff/qt_top``, bench of 3727caf).
+The figures after come from
+
+.. code-block:: text
+
+   signoff run signoff/qt_slice.toml --only bench,coverage,mutants -j 4 --out DIR
+   signoff run signoff/qt_top.toml --only bench,coverage,mutants -j 4 --out DIR
+
+on the bench of this change, each with a build folder of its own as DIR. The slice run printed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  mutants      2 of 2 items passed, 330 s
+           note: survivor 5 (all): rtl/qt_slice.sv:236: u_queue.lane_valid[0] stuck at 0 in '~|lane_valid', in the logic of idle
+           note: survivor 12 (all): rtl/qt_slice_queue.sv:188: u_queue.enqueue0[2] stuck at 1 in 'valid[j] | enqueue0[j]', in the logic of u_queue.older_next
+           note: survivor 18 (all): rtl/qt_slice_queue.sv:187: u_queue.enqueue1[1] inverted as the condition of 'end else if (enqueue1[i]) begin', in the logic of u_queue.older_next
+           note: survivor 90 (control): rtl/qt_slice_record.sv:76: u_record.held[0] stuck at 0 in 'no_reply & fifo_empty & held[0]', in the logic of u_record.take_held0
+           note: survivor 95 (control): rtl/qt_slice_record.sv:94: u_record.output_load stuck at 1
+           note: survivor 96 (control): rtl/qt_slice_record.sv:77: u_record.held[1] stuck at 0 in 'no_reply & fifo_empty & ~held[0] & held[1]', in the logic of u_record.take_held1
+           note: survivor 97 (control): rtl/qt_slice_counters.sv:38: u_counters.g_counter[2].u_gate.enable stuck at 1
+
+The top run printed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  mutants      2 of 2 items passed, 789 s
+           note: survivor 4 (all): rtl/qt_expander.sv:208: u_expander.window[708] stuck at 0 in 'window[j].bank & window[i].bank', in the logic of u_expander.eligible
+           note: survivor 18 (all): rtl/qt_slice.sv:236: '~snapshot' stuck at 1, in the logic of u_slice0.idle
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - figure
+     - before (3727caf)
+     - after
+   * - ``qt_slice``
+     - draw over all modules
+     - 27 of 30 (90.0%)
+     - 27 of 30 (90.0%)
+   * - ``qt_slice``
+     - control draw
+     - 16 of 20 (80.0%)
+     - 16 of 20 (80.0%)
+   * - ``qt_top``
+     - draw over all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - ``qt_top``
+     - control draw
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - ``qt_slice``
+     - line and branch coverage
+     - 100%, 100%
+     - 100%, 100%
+   * - ``qt_top``
+     - line and branch coverage
+     - 99.8%, 99.5%
+     - 99.8%, 99.5%
+   * - ``qt_slice``
+     - bench time, all twelve runs on RTL
+     - 5.65 s
+     - 7.44 s
+   * - ``qt_top``
+     - bench time, all twelve runs on RTL
+     - 6.06 s
+     - 7.22 s
+
+No survivor was caught. Each one either changes nothing that the ports of
+``qt_top`` show, or changes only what the interface leaves free, so no
+self-checking test at those ports can tell it from the design. The bench has
+twelve runs as before: the new replay test shares the entry
+``+test=replay_load,replay_full``, and the held query is part of ``reset_q``.
+
+Survivors that stay
+-------------------
+
+We confirmed the reasons below in scratch copies of the bench (not committed)
+that printed the slice's ports and the top's ports every cycle, once with no
+mutant and once with each survivor, in the runs ``order_full,bind_backlog``,
+``random_ready`` and ``workload`` (slice survivors) and ``counters``,
+``config_mid``, ``framing`` and ``random_ready`` (top survivors).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - why it stays
+   * - slice 5
+     - ``idle`` ignores lane 0
+     - Masked by the top. ``idle`` stays high for one cycle after a lane-0
+       operation arrives. The crossbar trusts the idle flags only after two
+       cycles without any lane valid, and by then the flag is right again.
+       In ``workload`` slice 0's ports differed in 82 cycles and the top's
+       ports in none.
+   * - slice 12
+     - a lane-1 enqueue marks slot 2 as older
+     - Free outcome. The age matrix ``older`` only chooses which bank's oldest
+       operation goes first. Order per index comes from the ``blocker`` matrix,
+       which is intact. The slice's ports did not differ in the three runs
+       traced.
+   * - slice 18
+     - slot 1's age row is rebuilt every cycle
+     - Free outcome, for the same reason. Slot 1 is seldom taken as the oldest,
+       so the pick order between banks and the record timing change. Every
+       record still matched its series' order.
+   * - slice 90, 96
+     - a held record goes through the record FIFO instead of straight out
+     - Free outcome. The record leaves one cycle later, behind the same older
+       records. A held record exists only when records contend for the slice's
+       record port, where the interface states no latency.
+   * - slice 95
+     - the record data register loads every cycle
+     - Free outcome. ``record_data`` changes only while ``record_valid`` is
+       low, and the egress loads it only with ``record_valid``. In
+       ``order_full,bind_backlog`` the slice's ports differed in 8,123 cycles
+       and the top's ports in none.
+   * - slice 97
+     - the clock gate of the alias-drop counter is always open
+     - No effect that we could find. With the gate forced open the counter
+       adds zero in every cycle without an alias drop. The command's proof
+       reported a difference in its first frame, which we could not
+       reproduce, and no port differed in the traced runs.
+   * - top 4
+     - window slot 2 ignores bank 2 of slot 0 in the pair check
+     - Unreachable. Slot 2 can be picked only when slot 1 is not eligible. An
+       entry in slot 1 is not eligible only when it shares slot 0's bank, and
+       then slot 2 shares it too and fails against slot 1. The window is packed
+       and its banks are one-hot. Beside a replay, slot 0 is the first entry
+       off the replay's bank, unless the replay is on bank 2, which rules out
+       slot 2 as well.
+   * - top 18
+     - ``u_slice0.idle`` ignores the snapshot
+     - Masked. ``idle`` stays high in the cycle after the snapshot, before the
+       reply words make the slice busy. Only the next counter read uses the
+       flag, and it waits for the top's own reply words, so it can go nine
+       cycles after the first read at the earliest. The flag it sees then is
+       three cycles younger than the wrong one. No top port differed in the
+       four runs traced.
+
+``doc/interface.rst`` now says that a port's data carry no meaning while its
+valid is low, that the order in which a slice picks operations on different
+state banks is free, and that the cycle in which contended records leave is
+free. The bench checks every order that the interface defines: records of one
+index in stream order, answers of one slice in order, the exact counts of a
+counter read and whole state words in answers.
+
+Replay queue full
+-----------------
+
+``replay_full`` uses up slice 1's queue credits with 24 to 27 spaced updates
+while ``out_ready`` is low, so the next pair waits at the crossbar head. After
+a map write has emptied the window, one quote sends that pair and then four
+pairs of entries that all replay, one series on each primary map bank, each
+series twice. The four pairs fill the crossbar pair queue, so the issue closes
+before their replays reach the replay queue, and all eight replays wait there.
+After a hold of 24 cycles ``out_ready`` rises.
+
+We confirmed the fill with a monitor of ``u_map.replay_count`` in a scratch
+copy of the bench. In the trials with 25 and 26 spaced updates the count stood
+at eight for 30 and 31 cycles. With 24 the slice did not run out of credits,
+and with 27 more pairs waited in the crossbar and fewer replays were issued.
+The count reached eight in both simulators and from three Verilator seeds.
+
+The run checks two things there:
+
+* Order. Each series has two replayed entries, one of them in the eighth slot,
+  and the model holds their records to stream order.
+* Latency. The last replayed record must leave within 32 cycles of
+  ``out_ready`` rising: about ten for the credit loop from the egress back to
+  the crossbar head, seven more until the eighth replay issues and ten from
+  issue to ``out_``. The runs measured 28 and 29 cycles.
+
+Query held across two pulses
+----------------------------
+
+``reset_q`` now ends with 24 trials in which updates that change nothing keep
+state banks 0 and 1 of slice 0 busy and four queries alternate between those
+banks. Each query waits for the write-backs already picked on its bank, while
+the next query's bank is still picked, so the waits add up. The first
+``qrst_n`` pulse falls 0 to 7 ``qclk`` cycles after the last query is taken,
+and the second falls one ``qclk`` edge after the first ends. Both have the
+minimum length of four ``qclk`` cycles. A fresh query to slice 0 follows,
+where a held answer let out after the release would show up.
+
+A monitor in a scratch copy counted the ``qrst_n`` falls between a slice's
+``query_valid`` and its ``answer_valid``. The longest stay seen was 9 ``clk``
+cycles. In four of the 24 trials in Verilator (five in the team's simulator) a
+query was in slice 0 through both falls. Before this change no run held a
+query through more than one fall.
+
+One result does not match the review's old note. A scratch copy of the design
+whose ``clk`` side released without waiting for its outstanding count passed
+both the old and the new ``reset_q``. In every case the bench reaches, the
+handshake after a pulse outlasts a query's stay, so the answer comes back while
+the side is still stopped and is dropped there. The count can matter only for
+longer stays, such as four queries that reach a slice one cycle apart and each
+wait two cycles for write-backs (up to 12 cycles). No run reaches such a stay,
+so the count condition is still untested.
+
+Checks seen to fail
+-------------------
+
+Each new check was tried once against a wrong expectation in a scratch copy
+of the bench, not committed:
+
+* With the release bound set to 20 cycles, ``replay_full`` failed:
+  ``25 spaced updates: last replayed record out 28 cycles after out_ready rose, over 20``.
+* With the model taking the newest owed record of an index as the expected
+  one, ``replay_full`` failed on the replayed series, for example
+  ``record a003011800000000000000005abf2197 for index 2560 ... (2 owed for that index)``.
+* With the bench still expecting the held query's answer after the pulses,
+  ``reset_q`` failed: ``answer for index 18, expected the answer for index 25``.
+
+Netlists and what was not run
+-----------------------------
+
+The bench was also run on the synthesized and final netlists of the build
+folder, with ``--only gatesim`` at each level:
+
+.. code-block:: text
+
+   qt_slice  PASS  gatesim      24 of 24 items passed, 292 s
+   qt_top    PASS  gatesim      24 of 24 items passed, 408 s
+
+The monitors that showed the eighth replay slot filled and the query held
+through two pulses ran on RTL only. No whole sign-off run was made, so the
+other groups were not rerun. The workload run, which gives the activity for
+power, is unchanged.
