@@ -15,15 +15,39 @@ Conventions
 * A transfer on a valid/ready interface happens on a rising edge at which both
   valid and ready are high. Valid never waits for ready. Once valid is high, the
   data stays stable until the transfer.
-* While its valid is low, the data of a port carry no meaning and may change
-  in any cycle. This holds for the streams, the query port and the slice ports
-  that have a valid but no ready (``record_data``, ``answer_index`` and
-  ``answer_data``).
+* The data inputs of a port carry no meaning while its valid is low. The data
+  outputs follow the rules under Outputs while not valid.
 * The streams carry 128-bit words, two per beat. Word 0 is ``[127:0]`` and comes
   first; word 1 is ``[255:128]``. Words are packed without gaps: word 1 is valid
   only when word 0 is.
 * Cycle numbers count rising edges of ``clk``. Cycle 0 of an entry is the edge at
   which the beat carrying it is transferred on ``in_``.
+
+Outputs while not valid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The data outputs are registers, and each keeps the rule below in every cycle
+in which its valid is low. The rules hold once a reset has ended, because a
+reset of either domain can load these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - while the valid is low
+   * - ``out_data``, ``out_word_valid``, ``out_word_reply``
+     - keep their value. They can change at the edge that transfers the last
+       beat, when no beat follows, and then hold until ``out_valid`` rises
+   * - ``q_resp_index``, ``q_resp_data``
+     - keep the last answer until the next one is offered
+   * - ``record_reply``
+     - low
+   * - ``record_data``
+     - keeps its value through every cycle in which the slice has no record
+       credit and every cycle in which ``idle`` is high. In other cycles it can
+       change (it can show the fields of an update that sends no record)
+   * - ``answer_index``, ``answer_data``
+     - keep the last answer until the next one
 
 Ports of qt_top
 ---------------
@@ -257,8 +281,8 @@ one side of the channel.
    * - ``idle``
      - out
      - 1
-     - no update or bind is in the queue, the read-modify-write pipeline or the
-       record buffer
+     - no operation, record or reply word is left in the slice (see Idle
+       and record timing)
    * - ``init_done``
      - out
      - 1
@@ -289,6 +313,42 @@ Slice flow control:
   room for every answer, so ``answer_valid`` has no ready.
 * Lane 0 carries the older operation. When both lanes are valid the slice
   enqueues lane 0 first.
+
+Idle and record timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+An operation is picked in the cycle before ``lane_credit`` returns its queue
+entry, and merged two cycles after its pick. An operation that reaches a quiet
+slice in cycle c is picked in c+1 and merged in c+3, and its record shows on
+``record_valid`` in c+4.
+
+``idle`` is a register. It is high in cycle t exactly when all of these hold:
+
+* no lane was valid and ``snapshot`` was low in cycle t-1,
+* every operation sent has come back on ``lane_credit`` in cycle t-4 or
+  earlier,
+* every record and reply word owed has shown on ``record_valid`` in cycle
+  t-1 or earlier.
+
+Queries do not count. The record port sends at most one word a cycle, and only
+in a cycle in which the slice holds a record credit. A word sent in cycle t
+shows on ``record_valid`` in t+1. A pulse on ``record_credit`` in cycle t adds
+a credit from cycle t+1. The port never idles while a word waits:
+
+* A reply word waits from the cycle after its snapshot, and a record from the
+  cycle after its merge.
+* In every cycle in which the slice holds a credit and a word waits, the
+  slice sends one. Reply words go first, then records in the order in which
+  they were merged. Of two records merged in one cycle, the one on the lower
+  state bank goes first.
+* In its merge cycle a record is sent at once when the slice holds a credit
+  and no word waits. Of two operations merged in one cycle, the record of the
+  higher bank is sent at once only when the other operation is a bind, and
+  otherwise waits.
+
+The order in which the slice picks operations on different state banks is
+free, so under contention the cycle in which a record is merged, and with it
+the cycle in which it leaves, is not fixed.
 
 Stream messages
 ---------------
@@ -609,8 +669,10 @@ Order of results
    * - operations of one slice on different state banks
      - the order in which the slice picks them is free. Operations of one index
        keep stream order
-   * - records that meet at a slice's record port, in the egress or behind a
-       full queue
+   * - records that meet at a slice's record port
+     - sent as Idle and record timing states, reply words first and then
+       records in the order of their merge
+   * - records that meet in the egress or behind a full queue
      - the cycle in which each record leaves is free, within the order rules
        above. The latencies under Latency and throughput hold without
        contention only

@@ -248,3 +248,176 @@ The monitors that showed the eighth replay slot filled and the query held
 through two pulses ran on RTL only. No whole sign-off run was made, so the
 other groups were not rerun. The workload run, which gives the activity for
 power, is unchanged.
+
+Slice bench
+-----------
+
+The slice survivors above change the slice's own ports, and the top hides
+them. We wrote a bench with ``qt_slice`` alone as the device
+(``tests/slice/qt_slice_tb.sv``, top ``qt_slice_tb``) and listed it in
+``signoff/qt_slice.toml`` as an extra bench. It drives every input at the
+falling edge, as the top's registers would, sends operations only against
+queue credit, keeps at most four queries open and returns record credits
+through a model of the egress buffer. A reference state of every index gives
+each record when its operation is sent, so no model of the slice's timing is
+needed outside the directed record trials.
+
+The interface (Dordogne-QT interface) now states the rules that the RTL keeps
+and the bench checks: the exact ``idle`` condition and the record port timing
+(section Idle and record timing), and what each data output does while its
+valid is low (section Outputs while not valid). The RTL does not hold
+``record_data`` in every cycle without ``record_valid``, because it can load
+the fields of an update that sends no record, so its rule names the cycles in
+which it must hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+   * - ``test=random,seed=1``, ``test=random,seed=2``
+     - six phases of 350 cycles on 32 bound indexes (8 in the last three
+       phases), with binds, alias drops, updates that change nothing, record
+       credits freed at 100% down to 3% a cycle, snapshots and queries. A
+       counter read with exact counts follows each phase.
+   * - ``test=record_timing``
+     - 196 trials of one or two operations on a quiet slice, on either lane:
+       a record, no change, an alias drop or a bind on the lower state bank,
+       with a record or no change on a higher bank, and each kind alone. In 126 trials the slice starts without a record
+       credit and gets them back from 1 to 7 cycles after the operations
+       arrive, and in 70 it has every credit. Snapshots fall around the merge.
+       Every word on the record port is compared with the rule cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, every cycle
+     - seen to fail on
+   * - ``idle`` equals the exact condition
+     - mutant 5 (``idle`` high a cycle after a lane-0 operation), mutants 93
+       and 102, and a scratch copy of the RTL whose ``idle`` ignored
+       ``snapshot``
+   * - record port timing in the trials
+     - mutants 90 and 96 (the held record left a cycle late)
+   * - ``record_data`` holds with no credit or while ``idle``
+     - mutant 95
+   * - a pending reply word goes with the first credit, reply contents and
+       counts
+     - mutants 2 and 28, and scratch expectations (reply count, word number,
+       unused counters, query count)
+   * - records match the reference, per index in stream order
+     - mutants 0, 1, 4, 9, 13, 19 and others
+   * - answers in order, a whole state word, held between answers
+     - mutants 3, 26 and 30, and scratch expectations (answer hold, answer
+       with no query open)
+   * - words only against record credit, ``lane_credit`` never over
+     - a scratch copy expecting 5 record slots, and mutant 20
+   * - nothing owed at the end, watchdog
+     - scratch expectations
+
+We ran the three runs against the command's mutated netlist of the draw
+(``+signoff_mutant=N``) before each sign-off run, and tried each scratch copy
+once against the RTL. None of them was committed.
+
+The top's bench now also checks that ``out_data``, ``out_word_valid`` and
+``out_word_reply`` keep their value while ``out_valid`` stays low, and that
+``q_resp_index`` and ``q_resp_data`` change only with a new answer. Both skip
+16 cycles after a reset. A scratch copy of the RTL whose answer and output
+registers loaded in every cycle failed ``queries`` and ``random_ready`` on the
+answer check. On that copy the older check of a beat that changes before it
+is taken fired first, so for the ``out_`` check we used a scratch bench that
+also expected the data to hold in the cycle in which ``out_valid`` rises. It
+failed ``workload`` and ``random_ready`` at once.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/qt_slice.toml --only bench,coverage,mutants,gatesim -j 4 --out DIR
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 305 s
+   PASS  bench        15 of 15 items passed, 308 s
+   PASS  gatesim      24 of 24 items passed, 407 s
+   PASS  mutants      2 of 2 items passed, 547 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 12 (all): rtl/qt_slice_queue.sv:188: u_queue.enqueue0[2] stuck at 1 in 'valid[j] | enqueue0[j]', in the logic of u_queue.older_next
+           note: survivor 18 (all): rtl/qt_slice_queue.sv:187: u_queue.enqueue1[1] inverted as the condition of 'end else if (enqueue1[i]) begin', in the logic of u_queue.older_next
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 97 (control): rtl/qt_slice_counters.sv:38: u_counters.g_counter[2].u_gate.enable stuck at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``qt_slice`` figure
+     - before (bench of 4e2c7b6)
+     - after, top's bench alone
+     - after, with the slice bench
+   * - draw over all modules
+     - 27 of 30 (90.0%)
+     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
+   * - control draw
+     - 16 of 20 (80.0%)
+     - 16 of 20 (80.0%)
+     - 19 of 20 (95.0%)
+   * - line and branch coverage
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - RTL time of the top's twelve runs
+     - 7.44 s
+     - 6.20 s
+     - 6.20 s
+   * - RTL time of the slice bench's three runs
+     -
+     -
+     - 0.16 s
+
+The figures after are those of the third run of this change. The first was
+stopped because the bench was edited while it ran. The second, on an earlier
+form of the slice bench with one-sided ``idle`` checks and without the top's
+hold checks, gave the same mutant figures. The top's bench with its new checks
+passed ``signoff run signoff/qt_top.toml --only bench`` (16 of 16 items). The
+slice bench's time was measured on the command's build of it, as the command
+reports only the top's.
+
+The command's bench and gatesim checks run the design's own bench only, so the
+slice bench ran on RTL, in coverage and mutants. It counts for those two
+checks but not at a release, where the draws stand at 27 of 30 and 16 of 20 by
+the top's bench alone. Both still meet the bars.
+
+Survivors that stay
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - why it stays
+   * - slice 12, 18
+     - Free outcome. Both change only which state bank's oldest operation is
+       picked first. The interface leaves that order free, so the cycle in
+       which a contended record is merged is not fixed either. The slice bench
+       checks the orders that are defined (records and state of one index in
+       stream order, answers in order) and the timing where the pick is
+       fixed, which is a quiet slice. Neither mutant changes those.
+   * - slice 97
+     - No effect from reset on. With the gate forced open the alias counter
+       adds zero in every cycle in which the gate would be closed, and a reset
+       clears it either way. The command's proof found a difference in its
+       first frame, before any reset, which no bench can judge. The exact
+       alias counts of the counter reads did not differ.
+   * - top 4, 18
+     - Unchanged, for the reasons above. The top's draw does not use the
+       slice bench. The same change as top 18 in a scratch copy of the slice
+       RTL fails the slice bench's ``idle`` check.
+
+We also tried a slice version of ``peak_banks``: two operations a cycle in
+each of the 24 orders of the four banks, one of each pair making a record,
+with every record credit returned at once. The slice alone ran out of queue
+credit for 2 or 3 cycles in 12 of the orders. The interface states the peak
+rate only at the top's ports, where the crossbar and the ingress absorb this,
+so it is no slice rule and the trial is not part of the bench.

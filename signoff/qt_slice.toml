@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[extra_bench]]
+top = "qt_slice_tb"
+files = ["tests/slice/qt_slice_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=record_timing"]

@@ -311,6 +311,46 @@ module qt_tb;
     out_ready <= chance(out_ready_percent);
   end
 
+  // DATA HELD WHILE NOT VALID
+  // out_ data may change at the edge that takes the last beat, then hold
+  // until out_valid rises. An answer on q_resp_ holds until the next one.
+  // Both skip the cycles around a reset, which loads the registers.
+  int           clk_edges_since_reset = 0;
+  int           qclk_edges_since_reset = 0;
+  bit           out_was_low = 1'b0;
+  logic [259:0] out_low_beat;
+  logic [139:0] resp_last_beat;
+
+  always @(negedge rst_n or negedge qrst_n) begin
+    clk_edges_since_reset = 0;
+    qclk_edges_since_reset = 0;
+  end
+
+  always @(posedge clk) begin : out_hold_monitor
+    if (!rst_n) begin
+      clk_edges_since_reset = 0;
+    end else if (clk_edges_since_reset < 16) begin
+      clk_edges_since_reset++;
+    end
+    if (clk_edges_since_reset == 16 && out_was_low && !out_valid && {out_data, out_word_valid, out_word_reply} != out_low_beat) begin
+      fail("out_data, out_word_valid or out_word_reply changed while out_valid stayed low");
+    end
+    out_was_low = !out_valid;
+    out_low_beat = {out_data, out_word_valid, out_word_reply};
+  end
+
+  always @(posedge qclk) begin : answer_hold_monitor
+    if (!rst_n || !qrst_n) begin
+      qclk_edges_since_reset = 0;
+    end else if (qclk_edges_since_reset < 16) begin
+      qclk_edges_since_reset++;
+    end
+    if (qclk_edges_since_reset == 16 && !q_resp_valid && {q_resp_index, q_resp_data} != resp_last_beat) begin
+      fail("q_resp_index or q_resp_data changed while q_resp_valid was low");
+    end
+    resp_last_beat = {q_resp_index, q_resp_data};
+  end
+
   // QUERY DRIVER AND ANSWER MONITOR
   int  query_words [$];
   int  query_gap_percent = 0;
