@@ -310,9 +310,12 @@ layout-targets: qt_slice-route qt_slice-abstract qt_top-eco
 	done; \
 	exit $$status
 
+include flow/qt_top_eco/rules.mk
+
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command on each
-# level and the project's own checks. Every part runs before the verdict.
+# Every level from its sources to GDS, then revision C of the top by ECO on
+# the base's database, the sign-off command on each configuration and the
+# project's own checks. Every part runs before the verdict.
 # RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 RECORD ?=
@@ -321,7 +324,8 @@ signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff
 	$(MAKE) qt_slice-gds qt_slice-abstract qt_top-gds
 	@status=0; \
-	for level in $(LEVELS); do \
+	$(MAKE) qt_top_eco-gds || status=1; \
+	for level in $(LEVELS) qt_top_eco; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(RECORD) --out $(BUILD_ROOT)/signoff/$$level \
 	        > $(BUILD_ROOT)/signoff/$$level.log 2>&1 || status=1; \
 	    grep -h -E "^(PASS|FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$level.log || status=1; \
@@ -330,4 +334,6 @@ signoff:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) layout-targets || status=1; \
+	$(MAKE) qt_top_eco-checks || status=1; \
 	exit $$status
+

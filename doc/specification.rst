@@ -638,6 +638,12 @@ and connection, not by position:
   other instance and net is marked dont_touch while they run. The wire limit
   is 80 um, setup is repaired at the slow corner with a 20 ps margin and hold
   at the fast corner with 4 ps. No register is added.
+* Other port paths that revision C leaves under 5 ps of setup slack at the
+  slow corner, such as ``out_ready`` behind the delay cells of its hold
+  repair, are found in a session of the slow corner alone. Each late load
+  is moved ahead of the last delay cells of its chain, as many as setup needs
+  and as the load's hold slack at the fast corner (measured alone) can spare
+  with 5 ps left. The delay cells stay for the loads that need them.
 * Only new and changed cells are legalized, with all others locked. The nets
   of those cells and of the moved pins lose their wires and are routed again
   with the incremental global route and the detailed router.
@@ -686,7 +692,9 @@ equivalence checker on the revised netlist against the RTL, flat timing with
 the slices, the layout targets and the scan shift simulation. The four-state
 simulation runs on the RTL, which both revisions share, so it runs once.
 
-On the base of commit 4548d18 the ECO added 347 cells, removed 85, resized
-201 and moved 189 (822 in all), and every revision C interface meets its
-budget at every corner, the worst being +46.8 ps on ``out_ready`` at the slow
-corner (run record *Top: revision C by ECO*).
+The ECO has run unchanged on three routed bases. On the latest it added 460
+cells, removed 33, resized 99 and moved 186 (778 in all, against the 1,500 of
+the goal). The ``out_ready`` path of that base missed 52% by 57.0 ps at the
+slow corner behind two delay cells, and after the ECO every revision C
+interface meets its budget at every corner, the closest being ``out_ready``
+at +15.3 ps (run record *Top: revision C by ECO*).

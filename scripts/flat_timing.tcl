@@ -8,7 +8,7 @@ set slice_dir [setting SLICE_DIR $build_root/qt_slice]
 set top_stage [setting TOP_STAGE final]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set report_dir $build_root/flat/$corner
+set report_dir [setting FLAT_DIR $build_root/flat]/$corner
 file delete -force $report_dir
 file mkdir $report_dir
 
@@ -124,7 +124,7 @@ proc report_mode {mode} {
 # Constraints are read as the top's layout stages read them, with propagated
 # clocks. Note that the port budgets refer to the mean clock arrival over every
 # register seen here, the slices' included.
-set level qt_top
+set level [setting CONSTRAINT_LEVEL qt_top]
 set ::clock_tree_built 1
 set failures {}
 set summary {}
