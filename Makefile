@@ -337,3 +337,4 @@ signoff:
 	$(MAKE) qt_top_eco-checks || status=1; \
 	exit $$status
 
+include flow/handoff/rules.mk

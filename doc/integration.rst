@@ -1,86 +1,159 @@
 Dordogne-QT integration notes
 =============================
 
-Dordogne-QT (``qt_top``) is delivered to the chip top as a hard block planned at
-about 460 x 383 um in ASAP7. It contains four ``qt_slice`` partitions and 20 SRAM
+Dordogne-QT (``qt_top``) goes to the chip top as a hard block of 449.712 x
+374.760 um in ASAP7. It contains four ``qt_slice`` partitions and 20 SRAM
 macros, runs on two asynchronous clocks and has 709 signal pins on its edges.
 Its ports and behavior are given in the interface specification (Dordogne-QT
 interface), and its plan in the specification (Dordogne-QT specification).
 
 The base is built for chip floorplan revision B. Revision C is met by an ECO on
-the base database, and each revision has its own set of views.
+the base database, which moves the query pins to the north edge and gives the
+egress more of the cycle. The slices, the RTL and both clock trees are the
+same in both revisions, so everything below holds for both unless a table
+gives a column for each.
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both revisions into
+``build/handoff/revision_b`` and ``build/handoff/revision_c``, and
+``make handoff-revision_b`` or ``make handoff-revision_c`` writes one of them.
+Revision C's views are made from the ECO database, so that target builds the
+ECO first. Each folder holds the files below and a ``checksums.md5`` of them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-     - revisions
-   * - GDS
-     - ``qt_top`` merged with the slices and the standard cells
-     - B and C
-   * - LEF
-     - abstract of ``qt_top``, signal pins on M4 to M7, supply pins on the M8
-       and M9 meshes, obstructions on M1 to M7
-     - B and C
-   * - Liberty
-     - timing model of ``qt_top`` for each corner: slow (SS, 0.63 V, 100 C),
-       fast (FF, 0.77 V, 0 C) and typical (TT, 0.7 V, 25 C)
-     - B and C
-   * - netlist
-     - routed Verilog of ``qt_top`` with ``qt_slice`` as its own module
-     - B and C
-   * - SPEF
-     - parasitics for each extraction corner, for the top and for the slice
-     - B and C
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
-     - B and C
-   * - slice abstracts
-     - LEF and Liberty of ``qt_slice`` for each corner, for flat timing
-     - B (frozen for C)
-   * - pin orders
-     - edge, layer and position of each pin
-     - one for each revision
+   * - ``qt_top.gds``
+     - layout of ``qt_top``, merged with the slices and the standard cells
+   * - ``qt_top.lef``
+     - abstract of ``qt_top``: outline, signal pins, ``VDD`` and ``VSS`` pins on
+       M9, obstructions
+   * - ``qt_top_slow.lib``, ``qt_top_typical.lib``, ``qt_top_fast.lib``
+     - timing model of ``qt_top`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+   * - ``qt_top.v``
+     - routed netlist of ``qt_top``, with ``qt_slice`` instantiated as a block
+   * - ``qt_top_slow.spef``, ``qt_top_typical.spef``, ``qt_top_fast.spef``
+     - parasitics of the routed top
+   * - ``qt_top_func.sdc``, ``qt_top_shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``qt_top_pins.csv``
+     - pin order of ``qt_top``
+   * - ``qt_slice.lef``, ``qt_slice_slow.lib``, ``qt_slice_typical.lib``,
+       ``qt_slice_fast.lib``, ``qt_slice.gds``
+     - abstract, timing models and layout of the slice
+   * - ``qt_slice.v``, ``qt_slice_slow.spef``, ``qt_slice_typical.spef``,
+       ``qt_slice_fast.spef``
+     - routed netlist and parasitics of the slice, for flat timing
+   * - ``qt_slice_pins.csv``
+     - pin order of the slice, in its own frame
 
-The SRAM macros of the kit are abstract models without layout, and their
-Liberty is characterized at the typical corner only. The GDS therefore holds
-the memories by reference, and timing through them is an estimate.
+We made these choices in writing them:
 
-Clocks and resets
------------------
+* Each timing model is written in a session with only its own corner loaded.
+  With several corners loaded, every model gets the slow clock-to-output. The
+  models are written without the port drivers, since the model would add the
+  clock port's driver to every arc, and with the scan inputs free, so that one
+  model serves both modes. The models leave out exceptions given with
+  ``-through`` or ``-to``. The only such exceptions lie between the two clocks
+  inside the block, so no port arc is affected.
+* The abstract is closed on every layer from 1 um inside the die edge. Within
+  that strip the metal is written exactly as drawn, so the chip router sees
+  every shape near a pin, and the wire that leaves each pin is part of the
+  pin's port, so no obstruction covers a pin. M9 carries only the supply
+  straps, which are the ``VDD`` and ``VSS`` pins, so it has no obstruction.
+* The SDC files are written out from a timing session, not copied. Our own
+  constraints take their port budgets from the register nearest the mean clock
+  arrival, which a script of the sign-off tool finds in the routed layout. The
+  written files name that register as the reference pin of each input and
+  output delay, so they read in any SDC timer without our scripts. The session
+  loads all three corners, so the register is the one nearest the mean at all
+  of them. The files use ps and fF, as the libraries do.
+* ASAP7 has one set of extraction rules. Both levels are extracted once, and
+  the three SPEF files of a level are that one extraction under each corner's
+  name.
+* The pin order lists signal pins only. The columns are pin, direction, edge,
+  order, layer, and the x and y of the pin center in um. The order counts from
+  0 along each edge, from south to north on the west and east edges and from
+  west to east on the north and south edges.
 
-========== ========== ========== =========================================
-pin        functional shift      notes
-========== ========== ========== =========================================
-``clk``    888.889 ps 10 ns      main clock, 1.125 GHz
-``qclk``   1250 ps    10 ns      query clock, asynchronous to ``clk``
-``rst_n``  async      async      reset of the ``clk`` domain, active low
-``qrst_n`` async      async      reset of the ``qclk`` domain, active low
-========== ========== ========== =========================================
+We timed the routed top of revision B (layout of commit 6eaa202) by our own
+constraints and by the SDC that the first hand-off run wrote from it, each
+corner in a session of its own. The slacks agree within 0.3 ps. They rest on
+the flow's own extraction. Sign-off extracts afresh and read +28.1 ps setup and
++6.9 ps hold on the same layout (third whole top run).
 
-* Both clocks must run during either reset, because the resets act
-  synchronously and the query crossing leaves reset by a handshake.
-* The resets may fall and rise at any time and in either order. Each is
-  synchronized inside the block. The minimum lengths are four ``clk`` cycles
-  for ``rst_n`` and four ``qclk`` cycles for ``qrst_n``, as given in the Resets
-  section of the interface specification.
-* After ``rst_n`` rises, the block clears its memories for 2,048 ``clk``
-  cycles. ``in_ready`` and ``q_req_ready`` stay low until then.
-* The clock pins stay on the west edge in both revisions, and the ECO leaves
-  both clock trees untouched, so the insertion delays of the two revisions are
-  the same.
+=========== ===== =============== ============= ============= ============
+mode        slack slow, own       slow, written fast, own     fast, written
+=========== ===== =============== ============= ============= ============
+``func``    setup +26.2 ps        +26.0 ps      +142.0 ps     +142.3 ps
+``func``    hold  +26.5 ps        +26.5 ps      +7.4 ps       +7.4 ps
+``shift``   setup +178.2 ps       +178.0 ps     +423.4 ps     +423.7 ps
+=========== ===== =============== ============= ============= ============
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 16 16 36
+
+   * - group
+     - pins
+     - revision B
+     - revision C
+     - position in revision B
+   * - ``in_``
+     - 262
+     - west, M4
+     - west, M4
+     - y 143.1 to 236.7 um
+   * - ``out_``
+     - 262
+     - east, M4
+     - east, M4
+     - y 173.7 to 219.7 um
+   * - ``q_``
+     - 156
+     - south, M5
+     - north, M5
+     - x 402.3 to 420.5 um
+   * - ``clk``, ``qclk``
+     - 2
+     - west, M4
+     - west, M4
+     - y 211.4 and 194.6 um
+   * - ``rst_n``, ``qrst_n``
+     - 2
+     - west, M4
+     - west, M4
+     - y 15.95 and 15.85 um
+   * - ``scan_``
+     - 25
+     - west, M4
+     - west, M4
+     - y 4.0 to 358.2 um
+
+The pin order of each revision gives every position. In revision C the
+``q_`` pins move to the north edge, and all other pins stay where they are.
+
+The slice has its 619 signal pins on its south edge on M5, inputs on the west
+half (x 4.0 to 53.7 um) and outputs on the east half (x 67.3 to 119.5 um). The
+top row of slices is mirrored about the x axis, so that each slice faces its
+routing band. The slice pin order is in the slice's own frame.
 
 Port timing
 -----------
 
-A budget is the part of the cycle taken outside the block, counted from the
-clock edge at the block's clock pin. The budgets assume a ``BUFx4_ASAP7_75t_L``
-driving each input and a 5 fF load on each output.
+A budget is the part of the cycle taken outside the block. It counts from the
+clock edge at the block's registers, that is from the mean arrival of the
+clock tree, and in the written SDC from the reference register named there.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -104,29 +177,49 @@ driving each input and a 5 fF load on each output.
      - ``qclk``
      - 563 ps (45%)
      - 563 ps (45%)
-   * - ``scan_en``, ``scan_in``, ``scan_out`` and, in shift mode, all ports
+   * - ``scan_in``, in functional mode
+     - ``clk``, ``qclk``
+     - held at 0
+     - held at 0
+   * - ``scan_out``, in functional mode
+     - ``clk``, ``qclk`` (chain 11)
+     - 89 ps and 125 ps (10%)
+     - 89 ps and 125 ps (10%)
+   * - all ports but ``scan_en`` and the resets, in shift mode
      - both, 10 ns
      - 4 ns (40%)
      - 4 ns (40%)
 
-``rst_n`` and ``qrst_n`` have no timing relation to either clock.
+``rst_n`` and ``qrst_n`` have no timing relation to either clock. Inside the
+block each reaches only its reset synchronizer, within 888.889 ps.
 
-Pins
-----
+Clocks and resets
+-----------------
 
-================ ===== ========================= =========================
-group            pins  revision B                revision C
-================ ===== ========================= =========================
-``in_``          262   west, centered            west, centered
-clocks, resets   4     west, mid-height          west, mid-height
-``scan_``        25    west                      west
-``out_``         262   east, within 100 um       east, within 100 um
-``q_``           156   south, east end           north, east end
-================ ===== ========================= =========================
+The clock insertion delay is the mean arrival at the block's registers, from
+the top's third whole sign-off run (commit 6eaa202). The timing models carry
+it in their arcs.
 
-Pins on the west and east edges are on M4 and M6, and pins on the north and
-south edges on M5 and M7. The pin order file of each revision is the
-reference for positions.
+========== ========== ====== ====================================== ==========
+pin        functional shift  insertion delay (SS, TT, FF)           minimum
+                                                                    reset
+========== ========== ====== ====================================== ==========
+``clk``    888.889 ps 10 ns  442, 352, 303 ps
+``qclk``   1250 ps    10 ns  345, 280, 246 ps
+``rst_n``  async      async                                         4 ``clk``
+                                                                    cycles
+``qrst_n`` async      async                                         4 ``qclk``
+                                                                    cycles
+========== ========== ====== ====================================== ==========
+
+* Both resets are active low, asynchronous, and synchronized inside the block.
+  They may fall and rise at any time and in either order.
+* Both clocks must run during either reset, because the resets act
+  synchronously and the query crossing leaves reset by a handshake.
+* After ``rst_n`` rises, the block clears its memories for 2,048 ``clk``
+  cycles. ``in_ready`` and ``q_req_ready`` stay low until then.
+* The Resets section of the interface specification gives the effect of each
+  reset and the bounds on the ready outputs.
 
 Scan
 ----
@@ -135,40 +228,74 @@ The block is full scan in twelve chains. Each chain runs on one clock, and in
 shift mode both clocks run at 10 ns with ``scan_en`` high. Capture uses the
 functional mode.
 
-========= ========================= =============
-chains    registers                 clock
-========= ========================= =============
-0, 1      ``u_slice0``              ``clk``
-2, 3      ``u_slice1``              ``clk``
-4, 5      ``u_slice2``              ``clk``
-6, 7      ``u_slice3``              ``clk``
-8 to 10   top                       ``clk``
-11        top                       ``qclk``
-========= ========================= =============
+========= ============= ============ =========================
+chains    registers     clock        length (registers)
+========= ============= ============ =========================
+0, 1      ``u_slice0``  ``clk``      2,167 each
+2, 3      ``u_slice1``  ``clk``      2,167 each
+4, 5      ``u_slice2``  ``clk``      2,167 each
+6, 7      ``u_slice3``  ``clk``      2,167 each
+8, 9      top           ``clk``      5,170 each
+10        top           ``clk``      5,171
+11        top           ``qclk``     295
+========= ============= ============ =========================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-stitched after placement, so the RTL drives ``scan_out`` low, and chain lengths
-come with the netlist.
+The lengths are those of the routed netlists of commit 6eaa202. Chain ``k``
+runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has an inverted output only,
+so every register of a chain inverts the bit that it shifts, and a bit leaves a
+chain of odd length inverted.
 
-SDFH has an inverted output only, so every register of a chain inverts the bit
-that it shifts. A bit leaves a chain of n registers inverted when n is odd.
-The slice's two chains are cut to equal lengths (2,167 registers each in the
-current netlist), and ``make qt_slice-scan`` shifts a pattern through both in
-the routed netlist.
+Supply and bumps
+----------------
 
-Supply
-------
+The block has one supply, ``VDD`` and ``VSS``, with no power switching. Its
+grid ends in M8 and M9 meshes of 1.6 um straps, 10.8 um apart for each rail,
+and the ``VDD`` and ``VSS`` pins of the abstract are the M9 straps.
 
-The block has one supply, ``VDD`` and ``VSS``, with no power switching. Its top
-grid ends in M8 and M9 meshes, which the chip connects to bumps over the block.
-The block's static drop of 3% per rail (1% in the slices, 2% at the top) is
-analyzed from the bump sites given in its sign-off configuration, so the chip
-bumps must lie at those sites. The drop from the package to the bumps is
-outside that budget.
+We assume bumps over the block: 16 um pads at a 43.2 um pitch, 10 columns by 8
+rows, with ``VDD`` and ``VSS`` alternating. Each bump feeds the M9 straps of
+its own rail under its pad. The drop figures below hold only for these bump
+sites, so the chip bump plan must match them. The bump sites are listed in the
+top's sign-off configuration. The drop from the package to the bumps lies
+outside the block's budget.
 
-The SRAMs are taken at 5 mW for each 256x128 and 4 mW for each 2048x39, 96 mW
-for the 20 macros. The power of the cells comes from the routed block at the
-sustained workload.
+Static IR drop
+--------------
+
+The requirements allow 3% static drop on each rail for the block. The drops of
+the two levels add, so the budget is shared as 1% inside a slice and 2% at
+the top.
+
+======== ====== ====================== ========================================
+level    share  drop, VDD and VSS      run
+======== ====== ====================== ========================================
+slice    1%     0.22% and 0.16%        slice sign-off in ``make signoff``,
+                                       commit b297a3c
+top      2%     1.29% and 1.17%        third whole top sign-off run, commit
+                                       6eaa202
+block    3%     1.51% and 1.33%        sum of the two rows, an upper bound
+======== ====== ====================== ========================================
+
+The top's analysis loads each slice with its whole power at the sustained
+workload (35.44 mW), so the top's figure covers the slice current through the
+M7 to M9 grid. The worst points of the top lie over the slices (``u_slice0``
+for ``VDD`` and ``u_slice2`` for ``VSS``).
+
+Typical-only SRAM views
+-----------------------
+
+The SRAM macros of the kit have Liberty at the typical corner only and no
+layout. The GDS holds them by reference, and every corner times them by the
+typical view with a 10% derate in place of the 5% of the cells. These figures
+therefore rest on that view and are estimates:
+
+* slack of every path that starts or ends at an SRAM pin, at both levels and
+  in every model that contains such a path
+* the SRAM power, which is taken as 5 mW for each 256x128 and 4 mW for each
+  2048x39 macro (96 mW for the 20 macros), and with it the power of 184.0 mW
+  for the block (third whole top run, commit 6eaa202) and 35.44 mW for a slice
+  (the slice's recorded sign-off run, commit 3727caf)
+* the static drop of both levels, which follows from that power
 
 Loading the map
 ---------------
@@ -196,19 +323,40 @@ new series, write the old series' bucket words without its slot, then bind the
 index to the new series, then write the new series' bucket words. An overflow
 bit left set after a series is removed costs only replays.
 
-Status
-------
+Status and open items
+---------------------
 
-============================================ ==========================
-item                                         status
-============================================ ==========================
-interface and specification                  written
-RTL and testbench                            in progress
-synthesis, layout and sign-off               not run
-revision B views                             not delivered
-revision C ECO and views                     waits for revision C
-clock insertion delays, chain lengths, power come with the routed block
-bump sites                                   to be agreed with the chip
-============================================ ==========================
+The figures in these notes come from the runs that they name. They will be
+renewed from the final sign-off run of each revision, and none of them is
+final yet.
+
+========================================= =====================================
+item                                      status
+========================================= =====================================
+revision B sign-off                       the slice passes; the top passed
+                                          every check in its third whole run
+                                          (commit 6eaa202) but for a stale
+                                          pending row, and its drop check
+                                          passed alone after that
+revision B views                          built by ``make handoff``, in a build
+                                          folder of its own, from the layout of
+                                          commit 6eaa202
+revision C ECO and sign-off               in progress
+revision C views                          built once from an interim ECO
+                                          database, before its sign-off; to be
+                                          rebuilt from the final one
+top clock tree skew                       25.9 to 28.5 ps against the flow's
+                                          25 ps, listed as pending
+written SDC                               one reference register for all
+                                          corners; it agrees with our own
+                                          constraints within 0.3 ps on
+                                          revision B
+abstract of the top                       a test chip was routed by hand to
+                                          all 709 pins of the revision B
+                                          abstract with our router, without a
+                                          DRC marker; not tried in the chip's
+                                          own flow
+bump sites                                assumed, to be agreed with the chip
+========================================= =====================================
 
 The block is not signed off.
