@@ -165,15 +165,15 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 9,651
 
    * - Both levels: scan chains ordered by clock leaf
-     - 70249ab
+     - 80a6363
      - ``qt_slice``, ``qt_top``
      - routed; ECO stage at the top
-     - +134.5; +31.1
+     - +134.5; +32.2
      - 0; 0
-     - +7.9; +8.9
+     - +7.9; +8.7
      - 0
      - 0
-     - 3,103; 9,010
+     - 3,103; 9,007
 
 Records: Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off

@@ -19,8 +19,14 @@ The slice's setup repair stopped at its 10 ps margin once the new links changed
 the loads, and routed at +30 ps, against +88.6 ps before. We raised the
 slice's setup margin to 80 ps, which took it to +134.5 ps for 22 um2 of cells.
 
-The figures are the flow's own reports (``make qt_top-gds`` at commit 70249ab,
-eight threads); the earlier ones are the same reports at commit 4548d18.
+The figures are the flow's own reports of the clean build of ``make
+signoff`` at commit 80a6363 (six threads); the earlier ones are the same
+reports at commit 4548d18. Commit 70249ab had a fault that commit 80a6363
+mends: where the old last flop of a chain reached its scan output through a
+buffer that also drove logic, that buffer was moved to the new last flop. The
+sign-off command's equivalence and gate simulation of the top failed on one
+crossbar register (``u_xbar.gen_band[1].query_valid_held[1]``), and the
+reorder now leaves such a buffer on its flop.
 
 ========================================== ================ ================
 figure                                     before           after
@@ -30,13 +36,13 @@ slice hold cells                           3,213            689
 slice cell area (without SRAMs)            3,245 um2        3,103 um2
 slice setup at SS, hold at FF (routed)     +88.6, +7.8 ps   +134.5, +7.9 ps
 top links between two leaves (chains 8-11) 10,688 of 15,507 1,052
-top hold cells                             11,109           2,410
-top cell area (without slices and SRAMs)   9,543 um2        9,010 um2
-top setup at SS, hold at FF (ECO stage)    +25.9, +7.4 ps   +31.1, +8.9 ps
+top hold cells                             11,109           2,532
+top cell area (without slices and SRAMs)   9,543 um2        9,007 um2
+top setup at SS, hold at FF (ECO stage)    +25.9, +7.4 ps   +32.2, +8.7 ps
 ========================================== ================ ================
 
-Hold repair after the tree inserted 2,295 cells in the slice before and 430
-after, and 5,428 at the top before and 1,197 after:
+Hold repair after the tree inserted 2,295 cells in the slice before and 464
+after, and 5,428 at the top before and 1,200 after:
 
 .. code-block:: text
 
@@ -74,8 +80,11 @@ We tried three fixes on copies of the build, and kept none:
   everywhere on this top, and nothing changed.
 
 With the chains reordered the tree was built afresh and routed, and its skew
-is 24.8, 19.2 and 20.6 ps at SS, TT and FF, with the port registers within
--10.9 and +6.4 ps of the mean (``make layout-targets`` at commit 70249ab).
-The slice's skew is 17.4, 11.0 and 10.6 ps. The specification
+is 27.2, 23.0 and 22.9 ps at SS, TT and FF, with the port registers within
+-9.1 and +7.3 ps of the mean (``make layout-targets`` in ``make signoff`` at
+commit 80a6363). The build of commit 70249ab, whose routing differed only
+around the mended buffers, read 24.8, 19.2 and 20.6 ps, so the skew moves by
+about 3 ps from one routing to the next. The slice's skew is 17.4, 11.0 and
+10.6 ps. The specification
 derives a budget of 30 ps for the skew over the registers and 15 ps for two
 linked registers from these figures (Clocks and resets, Clock skew budget).
