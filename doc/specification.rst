@@ -476,7 +476,26 @@ The top has an M1 to M6 grid outside the slices, M7 straps that land on the
 slice supply pins, and M8 and M9 meshes fed at the bump sites.
 
 The static drop of 3% per rail is shared between the levels, because their
-drops add: 1% inside a slice and 2% at the top.
+drops add: 1% inside a slice and 2% at the top. The top's analysis loads each
+slice's supply pins with the slice's whole current, so its worst point, which
+lies over a slice, already carries the slice's share of the top grid, and the
+slice's own drop comes on top of it. The sum is an upper bound, since the two
+worst points need not lie over each other.
+
+======= ======= ================= ================= ======================
+rail    level   share             drop              run
+======= ======= ================= ================= ======================
+VDD     slice   1%                0.224%            slice, commit 80a6363
+VDD     top     2%                1.293%            top, commit 009e6b3
+VDD     block   3%                1.517%            sum
+VSS     slice   1%                0.218%            slice, commit 80a6363
+VSS     top     2%                1.172%            top, commit 009e6b3
+VSS     block   3%                1.390%            sum
+======= ======= ================= ================= ======================
+
+The slice figures come from the slice's run in ``make signoff`` on a clean
+checkout of commit 80a6363, and the top's from its whole run on the same
+build at commit 009e6b3 (records in ``runs/``).
 
 Macro power is taken as 5 mW for each 256x128 SRAM and 4 mW for each 2048x39
 SRAM. The drop analysis of the top must load the M6 supply pins of each slice

@@ -175,6 +175,17 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0
      - 3,103; 9,007
 
+   * - make signoff from a clean checkout; top's whole run on its build
+     - 80a6363; 009e6b3
+     - ``qt_slice``, ``qt_top``
+     - sign-off
+     - +140.3; +30.7
+     - 0; 0
+     - +7.5; +8.3
+     - 0
+     - 0 (DRC and LVS clean); drop 0.22% and 1.29% VDD
+     - 3,126; 9,116
+
 Records: Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and

@@ -5,34 +5,34 @@ qt_slice,bench_slice_updates_per_cycle,1.532
 qt_slice,bench_steady_end_ns,11423.7
 qt_slice,bench_steady_start_ns,8759.7
 qt_slice,bench_sustained_updates_per_cycle,1.731
-qt_slice,cell_area_um2,3268.09
+qt_slice,cell_area_um2,3126.11
 qt_slice,core_area_um2,15994.1
 qt_slice,die_area_um2,15994.1
 qt_slice,excepted_endpoints,0
 qt_slice,exceptions,3
-qt_slice,hold_slack_ns,0.007406
+qt_slice,hold_slack_ns,0.007505
 qt_slice,period_ns,0.888889
-qt_slice,power_mw,35.4401
-qt_slice,setup_slack_ns,0.09067
+qt_slice,power_mw,35.4787
+qt_slice,setup_slack_ns,0.140269
 qt_slice,synth_cells,14951
 qt_slice,timed_endpoints,19042
-qt_slice,wire_length_um,216132
+qt_slice,wire_length_um,221191
 qt_top,bench_cycles,13072
 qt_top,bench_entry_to_record_cycles,16
 qt_top,bench_slice_updates_per_cycle,1.532
 qt_top,bench_steady_end_ns,11423.7
 qt_top,bench_steady_start_ns,8759.7
 qt_top,bench_sustained_updates_per_cycle,1.731
-qt_top,cell_area_um2,9650.95
+qt_top,cell_area_um2,9115.56
 qt_top,core_area_um2,166758
 qt_top,die_area_um2,168534
 qt_top,excepted_endpoints,908
 qt_top,exceptions,15
-qt_top,hold_slack_ns,0.006871
+qt_top,hold_slack_ns,0.008287
 qt_top,max_delays_ns,0.888889
 qt_top,period_ns,0.888889
-qt_top,power_mw,184.008
-qt_top,setup_slack_ns,0.028061
-qt_top,synth_cells,37779
+qt_top,power_mw,184.076
+qt_top,setup_slack_ns,0.030669
+qt_top,synth_cells,38888
 qt_top,timed_endpoints,67388
-qt_top,wire_length_um,960496
+qt_top,wire_length_um,958897

@@ -79,3 +79,39 @@ The three survivors left in the 'all' draw are the idle flag ignoring lane 0
 (the crossbar reads it two quiet cycles later, when it is right again) and two
 bits of the queue's age matrix, which change only the order of records of
 different series, an order that the interface leaves free.
+
+Whole run in make signoff from a clean checkout
+-----------------------------------------------
+
+``make signoff RECORD=--record SIGNOFF_JOBS=6 THREADS=6`` ran on a clean
+checkout of commit 80a6363 with an empty build folder. It built both levels
+from their sources, with the scan chains ordered by clock leaf and the
+slice's setup margin at 80 ps, and gave the slice SIGNOFF PASS in 16 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 431 s
+   PASS  clocks       10 of 10 items passed, 724 s
+   PASS  drc          3 of 3 items passed, 831 s
+   PASS  ir           2 of 2 items passed, 858 s
+   PASS  mutants      2 of 2 items passed, 965 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS qt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ================= =================
+figure                          second run        this run
+=============================== ================= =================
+setup slack, SS                 +90.7 ps          +140.3 ps
+hold slack, FF                  +7.4 ps           +7.5 ps
+cell area (without SRAMs)       3,268 um2         3,126 um2
+power, sustained workload       35.44 mW          35.48 mW
+drop, VDD and VSS               0.22% and 0.16%   0.22% and 0.22%
+die area (goal 15,994.0 to .3)  15,994.1 um2      15,994.1 um2
+mutants, all and control        27/30, 16/20      27/30, 16/20
+=============================== ================= =================
+
+The bench of commit 009e6b3 adds a slice bench of its own. The function group
+was run again on that commit (``--only bench,coverage,mutants,gatesim
+--record``, the same build): all four checks passed, and the draws rose to 28
+of 30 and 19 of 20 with the slice bench, as the bench record gives.

@@ -151,3 +151,53 @@ ran on the previous one: the top's scan shift and the four-state check
 passed, flat timing passed at every corner in both modes (+26.2 ps setup at
 SS, +7.4 ps hold at FF), and the layout targets passed but for the tree skew
 (25.9 ps at SS, 26.7 ps at TT, 28.5 ps at FF).
+
+Fourth whole run, on the clean build of make signoff
+----------------------------------------------------
+
+``make signoff RECORD=--record`` ran on a clean checkout of commit 80a6363
+with an empty build folder, with the scan chains ordered by clock leaf. The
+slice passed (slice record), and the project's own checks passed: scan shift
+of both levels, the four-state check, flat timing (+30.3 ps setup at SS,
++7.2 ps hold at FF) and every layout target, with the top's clock skew at
+27.2, 23.0 and 22.9 ps against its 30 ps budget. The top's own run did not
+finish: the disk filled about 50 minutes in, when work beside it wrote to the
+same disk, and its DRC stopped with an empty log (``deck.drc stopped early:
+no output``). We stopped that run and freed the disk.
+
+The top's whole run was then made again on the same clean build, from a
+checkout of commit 009e6b3, whose layout, constraints and configuration of
+the top are those of 80a6363 and whose bench adds the checks of held data:
+``signoff run signoff/qt_top.toml -j 6 --record``. It took 105 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 533 s
+   PASS  mutants      2 of 2 items passed, 1635 s
+   PASS  drc          3 of 3 items passed, 3290 s
+           note: the deck ran on 342 of the die's 1710 windows; --seed draws others
+   PASS  slack        36 of 36 items passed, 3570 s
+   PASS  ir           2 of 2 items passed, 5349 s
+   PASS  lvs          7 of 7 items passed, 5484 s
+   PASS  clocks       16 of 16 items passed, 6047 s
+   PASS  routing      6 of 6 items passed, 6318 s
+   SIGNOFF PASS qt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================== ================= =================
+figure                          third run         this run
+=============================== ================= =================
+setup slack, SS                 +28.1 ps          +30.7 ps
+hold slack, FF                  +6.9 ps           +8.3 ps
+cell area (without macros)      9,651 um2         9,116 um2
+cells at synthesis              37,779            38,888
+power, sustained workload       184.0 mW          184.1 mW
+drop, VDD and VSS               1.29% and 1.17%   1.29% and 1.17%
+port skew, clk at SS            not recorded      7.0 ps (limit 44.4)
+mutants, all and control        28/30, 20/20      28/30, 20/20
+=============================== ================= =================
+
+The synthesis of the top ran again on the slice's new timing views and gave
+1,109 cells more than before. The drop analysis still loads each slice with
+35.44 mW, the slice's power at commit 3727caf; the slice now draws 35.48 mW,
+0.1% more. The DRC deck ran on the fifth of the die's windows that the
+command draws, as in every top run.
