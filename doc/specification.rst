@@ -563,7 +563,9 @@ are two lanes wide and 128 bits deep, which the plan costed at about twice
 their size. A queue entry adds about 200 registers with its share of the age
 matrix and select, so the three entries from 9 to 12 add about 2,800 cells.
 
-The top is 122% over its plan. Its registers dominate: the crossbar's pair
+The top is 122% over its plan at that commit, and 129% over (38,888 cells)
+at commit 80a6363, where synthesis met the slices' new timing views with
+more buffering. Its registers dominate: the crossbar's pair
 queue and band registers, which carry two 128-bit lanes to both bands
 (about 3,000), the query crossing's answer buffers of four answers for each
 slice (2,208) and the egress's per-slice record buffers of six words

@@ -275,10 +275,14 @@ Other checks
 * The equivalence checker of ``make qt_top_eco-equiv`` gave no answer (exit
   2) on the first base's ECO netlist after 13 minutes, and the same on that
   base's own netlist: "no relation between the registers was found; name the
-  reset". A trial with both resets named ran out of its budget too. The
-  recipe in the tools' make include names no reset, so this stays open for
-  both revisions. The third base's ECO netlist gave the same answer after
-  16 minutes.
+  reset". The third base's ECO netlist gave the same answer after 16
+  minutes. On the base's own netlist of commit 80a6363 we then tried three
+  jobs in scratch folders, none of them committed: both resets named for 8
+  cycles (no answer when its 3,000 s budget ran out at 2,016 s of search),
+  the settled mode with no reset (no answer after 23 minutes), and registers
+  paired one to one (no answer: some registers of the netlist have no
+  partner). The sign-off command's equiv and rtl checks prove both netlists,
+  so the checker's proof at the top stays open for both revisions.
 * The scan shift simulation of the revised netlist passed on all twelve
   chains, on every base.
 * Flat timing through the slices' own netlists and parasitics
