@@ -197,15 +197,15 @@ Clocks and resets
 -----------------
 
 The clock insertion delay is the mean arrival at the block's registers, from
-the top's third whole sign-off run (commit 6eaa202). The timing models carry
-it in their arcs.
+the layout target checks of ``make signoff`` on a clean checkout of commit
+80a6363. The timing models carry it in their arcs.
 
 ========== ========== ====== ====================================== ==========
 pin        functional shift  insertion delay (SS, TT, FF)           minimum
                                                                     reset
 ========== ========== ====== ====================================== ==========
-``clk``    888.889 ps 10 ns  442, 352, 303 ps
-``qclk``   1250 ps    10 ns  345, 280, 246 ps
+``clk``    888.889 ps 10 ns  449, 358, 310 ps
+``qclk``   1250 ps    10 ns  328, 269, 239 ps
 ``rst_n``  async      async                                         4 ``clk``
                                                                     cycles
 ``qrst_n`` async      async                                         4 ``qclk``
@@ -240,7 +240,8 @@ chains    registers     clock        length (registers)
 11        top           ``qclk``     295
 ========= ============= ============ =========================
 
-The lengths are those of the routed netlists of commit 6eaa202. Chain ``k``
+The lengths are those of the routed netlists of commit 80a6363, where each
+chain runs through one clock leaf's registers before it moves to the next. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has an inverted output only,
 so every register of a chain inverts the bit that it shifts, and a bit leaves a
 chain of odd length inverted.
@@ -269,15 +270,16 @@ the top.
 ======== ====== ====================== ========================================
 level    share  drop, VDD and VSS      run
 ======== ====== ====================== ========================================
-slice    1%     0.22% and 0.16%        slice sign-off in ``make signoff``,
-                                       commit b297a3c
-top      2%     1.29% and 1.17%        third whole top sign-off run, commit
-                                       6eaa202
-block    3%     1.51% and 1.33%        sum of the two rows, an upper bound
+slice    1%     0.224% and 0.218%      slice sign-off in ``make signoff``,
+                                       commit 80a6363
+top      2%     1.293% and 1.172%      top's whole run on the same build,
+                                       commit 009e6b3
+block    3%     1.517% and 1.390%      sum of the two rows, an upper bound
 ======== ====== ====================== ========================================
 
 The top's analysis loads each slice with its whole power at the sustained
-workload (35.44 mW), so the top's figure covers the slice current through the
+workload (35.44 mW, the slice's power at commit 3727caf, 0.1% under its
+35.48 mW now), so the top's figure covers the slice current through the
 M7 to M9 grid. The worst points of the top lie over the slices (``u_slice0``
 for ``VDD`` and ``u_slice2`` for ``VSS``).
 
@@ -292,9 +294,9 @@ therefore rest on that view and are estimates:
 * slack of every path that starts or ends at an SRAM pin, at both levels and
   in every model that contains such a path
 * the SRAM power, which is taken as 5 mW for each 256x128 and 4 mW for each
-  2048x39 macro (96 mW for the 20 macros), and with it the power of 184.0 mW
-  for the block (third whole top run, commit 6eaa202) and 35.44 mW for a slice
-  (the slice's recorded sign-off run, commit 3727caf)
+  2048x39 macro (96 mW for the 20 macros), and with it the power of 184.1 mW
+  for the block (the top's whole run at commit 009e6b3) and 35.48 mW for a
+  slice (the slice's run in ``make signoff`` at commit 80a6363)
 * the static drop of both levels, which follows from that power
 
 Loading the map
@@ -326,31 +328,30 @@ bit left set after a series is removed costs only replays.
 Status and open items
 ---------------------
 
-The figures in these notes come from the runs that they name. They will be
-renewed from the final sign-off run of each revision, and none of them is
-final yet.
-
 ========================================= =====================================
 item                                      status
 ========================================= =====================================
-revision B sign-off                       the slice passes; the top passed
-                                          every check in its third whole run
-                                          (commit 6eaa202) but for a stale
-                                          pending row, and its drop check
-                                          passed alone after that
-revision B views                          built by ``make handoff``, in a build
-                                          folder of its own, from the layout of
-                                          commit 6eaa202
-revision C ECO and sign-off               in progress
-revision C views                          built once from an interim ECO
-                                          database, before its sign-off; to be
-                                          rebuilt from the final one
-top clock tree skew                       25.9 to 28.5 ps against the flow's
-                                          25 ps, listed as pending
+revision B sign-off                       SIGNOFF PASS at ``qt_slice`` in
+                                          ``make signoff`` on a clean checkout
+                                          of commit 80a6363, and at ``qt_top``
+                                          in its whole run on that build
+                                          (commit 009e6b3)
+revision C sign-off                       SIGNOFF PASS at ``qt_top_eco`` in
+                                          its whole run on the clean build of
+                                          commit 80a6363 (commit c36465a)
+hand-off views                            built for both revisions by
+                                          ``make handoff`` from the layouts of
+                                          commit 80a6363 and its ECO
+equivalence checker at the top            no answer on either revision's
+                                          netlist; the sign-off command's
+                                          equiv and rtl checks prove both
+top clock tree skew                       27.2, 23.0 and 22.9 ps at SS, TT and
+                                          FF against the 30 ps budget of the
+                                          specification
 written SDC                               one reference register for all
-                                          corners; it agrees with our own
-                                          constraints within 0.3 ps on
-                                          revision B
+                                          corners; it agreed with our own
+                                          constraints within 0.3 ps on the
+                                          revision B layout of commit 6eaa202
 abstract of the top                       a test chip was routed by hand to
                                           all 709 pins of the revision B
                                           abstract with our router, without a
@@ -358,5 +359,3 @@ abstract of the top                       a test chip was routed by hand to
                                           own flow
 bump sites                                assumed, to be agreed with the chip
 ========================================= =====================================
-
-The block is not signed off.

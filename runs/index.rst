@@ -186,7 +186,18 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0 (DRC and LVS clean); drop 0.22% and 1.29% VDD
      - 3,126; 9,116
 
-Records: Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
+   * - Revision C: whole run of the ECO on the clean build
+     - c36465a
+     - ``qt_top_eco``
+     - sign-off
+     - +16.6
+     - 0
+     - +8.3
+     - 0
+     - 0 (DRC and LVS clean); drop 1.29% VDD
+     - 9,143
+
+Records: Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
 the ECO stage (each in this folder). The slice routing figures are from

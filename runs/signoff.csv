@@ -36,3 +36,23 @@ qt_top,setup_slack_ns,0.030669
 qt_top,synth_cells,38888
 qt_top,timed_endpoints,67388
 qt_top,wire_length_um,958897
+qt_top_eco,bench_cycles,13072
+qt_top_eco,bench_entry_to_record_cycles,16
+qt_top_eco,bench_slice_updates_per_cycle,1.532
+qt_top_eco,bench_steady_end_ns,11423.7
+qt_top_eco,bench_steady_start_ns,8759.7
+qt_top_eco,bench_sustained_updates_per_cycle,1.731
+qt_top_eco,cell_area_um2,9143.32
+qt_top_eco,core_area_um2,166758
+qt_top_eco,die_area_um2,168534
+qt_top_eco,eco_cells_changed,778
+qt_top_eco,excepted_endpoints,908
+qt_top_eco,exceptions,15
+qt_top_eco,hold_slack_ns,0.008292
+qt_top_eco,max_delays_ns,0.888889
+qt_top_eco,period_ns,0.888889
+qt_top_eco,power_mw,184.083
+qt_top_eco,setup_slack_ns,0.016572
+qt_top_eco,synth_cells,38888
+qt_top_eco,timed_endpoints,67388
+qt_top_eco,wire_length_um,978034

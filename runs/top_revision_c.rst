@@ -293,6 +293,36 @@ Other checks
   clock targets pass on the third base. The clock skew over the top's
   registers is within the 30 ps budget at every corner.
 
-Not run here: a whole sign-off run of ``qt_top_eco``, with DRC, LVS, power,
-drop and the lock check. The GDS was streamed for the first and third bases
-and not checked.
+Whole run
+---------
+
+The final ECO ran on the clean build of ``make signoff`` at commit 80a6363
+(the third base's layout), from a checkout of commit c36465a, by ``make
+qt_top_eco-gds``, and gave the same 33 removals, the same two moved loads and
+916 rerouted nets as the third base. ``make qt_top_eco-checks`` on that build:
+the register comparison passed (15,913 registers, clock gates and macros, none
+moved), flat timing passed (+15.8 ps setup at SS, +7.3 ps hold at FF), the
+layout targets and clock targets passed, the scan shift passed on all twelve
+chains, and the equivalence checker gave no answer after 23 minutes.
+
+The whole run ``signoff run signoff/qt_top_eco.toml -j 8 --record`` on that
+build:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 468 s
+   PASS  lvs          7 of 7 items passed, 1351 s
+   PASS  drc          3 of 3 items passed, 2197 s
+   PASS  slack        36 of 36 items passed, 3872 s
+   PASS  ir           2 of 2 items passed, 4178 s
+   PASS  clocks       16 of 16 items passed, 5356 s
+   PASS  routing      6 of 6 items passed, 5511 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS qt_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check kept ports, logic, clock tree and outline, and counted 460
+cells added, 33 removed, 99 resized and 186 moved, 778 in all against the
+1,500 of the goal. Setup is +16.6 ps at SS, on ``out_ready`` to the egress
+head gate, hold +8.3 ps at FF, and the worst ``q_`` path +172.4 ps at SS. The
+drop is 1.29% on VDD and 1.17% on VSS, as in the base, and the power 184.1 mW.
