@@ -115,3 +115,17 @@ The bench of commit 009e6b3 adds a slice bench of its own. The function group
 was run again on that commit (``--only bench,coverage,mutants,gatesim
 --record``, the same build): all four checks passed, and the draws rose to 28
 of 30 and 19 of 20 with the slice bench, as the bench record gives.
+
+Release run
+-----------
+
+``signoff run signoff/qt_slice.toml --release -j 12`` on the same clean build,
+from a checkout of commit ce35454, gave SIGNOFF PASS in eight minutes: 29
+checks, with the record check comparing the figures of ``runs/signoff.csv``
+(20 of 20 within 2%) and the mutant draw taken without the slice's own bench.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 382 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS qt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

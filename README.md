@@ -88,11 +88,11 @@ Open items:
   tree is balanced on estimated wires. Sizing the gates on the routed wires
   made it worse (29.6 ps at SS), so no fix is in the clock tree script
   (`runs/scan_order.rst`).
-* Release: `signoff run --release` was not run at any level. A whole run of a top
-  configuration takes about 100 minutes here, and this session had room for
-  one run of each. A release allows nothing open, so the two rows of
-  `signoff/pending` would fail it, and the slice's own bench would not count
-  there (the slice's draw is then 27 of 30 and 16 of 20, above the bars).
+* Release: `signoff run signoff/qt_slice.toml --release` on the clean build
+  from a checkout of commit ce35454 gave SIGNOFF PASS (29 checks, the
+  recorded figures within 2%, the slice's draw without its own bench). The
+  release runs of `qt_top` and `qt_top_eco` were not made: each takes about
+  100 minutes here, and the session had no room left for them.
 * The three configurations were not signed off in one `make signoff` run: the
   runs above are a clean `make signoff` of the base, the top's whole run made
   again on its build, and revision C's run, each named with its commit.
