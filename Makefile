@@ -316,9 +316,12 @@ include flow/qt_top_eco/rules.mk
 # Every level from its sources to GDS, then revision C of the top by ECO on
 # the base's database, the sign-off command on each configuration and the
 # project's own checks. Every part runs before the verdict.
-# RECORD=--record renews runs/signoff.csv.
+# RECORD=--record renews runs/signoff.csv; RELEASE=--release applies the
+# release bars, under which nothing may be open and the record check compares
+# each figure with runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 RECORD ?=
+RELEASE ?=
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff
@@ -326,7 +329,7 @@ signoff:
 	@status=0; \
 	$(MAKE) qt_top_eco-gds || status=1; \
 	for level in $(LEVELS) qt_top_eco; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(RECORD) --out $(BUILD_ROOT)/signoff/$$level \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out $(BUILD_ROOT)/signoff/$$level \
 	        > $(BUILD_ROOT)/signoff/$$level.log 2>&1 || status=1; \
 	    grep -h -E "^(PASS|FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$level.log || status=1; \
 	done; \
