@@ -27,6 +27,9 @@ SIMULATE_GATES = poppy sim -nospecify --timescale 1ns/1ps
 # The reference is the RTL without the scan outputs, which the RTL ties low and
 # the chains drive. With several clocks the control rule is off, because the
 # checker cannot judge crossings; sign-off's crossing check covers them.
+# Where the reference's findings name an x, it is taken as don't care, because
+# under golden_x free the netlist has to match every value of the x and the
+# top's search ends with no answer.
 # $(1) level, $(2) real folder of the check, $(3) netlist under test,
 # $(4) RTL files, $(5) folder of the synthesis stages, $(6) clocks,
 # $(7) hardened blocks, $(8) their Liberty views.
@@ -53,12 +56,42 @@ prove_equivalence = \
       echo "verilog_design2_top: '$(1)'"; \
       echo "liberty_files: [$(call quoted_list,$(EQUIV_LIBS) $(8))]"; \
       echo "mode: replace"; \
-      echo "golden_x: free"; \
+      echo "golden_x: $$(grep -q -E '^(x|undriven|full_case|parallel_case) ' $(2)/ref/findings.txt && echo dont_care || echo free)"; \
       echo "coarse_cells: true"; \
       echo "clock: [$(call quoted_list,$(6))]"; \
       $(if $(word 2,$(6)),echo "control_rule: off";) \
       echo "constants: {scan_en: 0}"; \
       echo "hints: ['stages']"; \
+      echo "threads: $(THREADS)"; \
+      echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+      echo "report_json: 'report.json'"; \
+      echo "log_file: 'equivalence.log'"; } > $(2)/job.yaml && \
+    cd $(2) && eqcheck --config job.yaml
+
+# The synthesized netlist against the netlist under test, register by
+# register. Layout keeps every register's name, so a fault that the layout
+# brings in ends here with exit 1 and the gate named, where the proof from the
+# RTL at the top can only give no answer. The scan outputs go from a copy of
+# the synthesized netlist, as from the reference. The control rule is off at
+# every level, because it refuses the scan chains, which give each flop a
+# reader that the synthesized netlist lacks. The proof from the RTL still
+# applies the rule where there is one clock.
+# $(1) level, $(2) real folder of the check, $(3) synthesized netlist,
+# $(4) netlist under test, $(5) clocks, $(6) Liberty views of hardened blocks.
+match_netlists = \
+    rm -rf $(2) && mkdir -p $(2)/golden $(2)/net && \
+    sed -e '/^module /,/);/s/, scan_out);/);/' -e 's/^\( *\)output \(.*\)scan_out;/\1wire \2scan_out;/' \
+        $(3) > $(2)/golden/synth.v && \
+    cp $(4) $(2)/net/netlist.v && \
+    { echo "input_paths: ['golden/synth.v', 'net/netlist.v']"; \
+      echo "verilog_design1_top: '$(1)'"; \
+      echo "verilog_design2_top: '$(1)'"; \
+      echo "liberty_files: [$(call quoted_list,$(EQUIV_LIBS) $(6))]"; \
+      echo "registers: paired"; \
+      echo "coarse_cells: false"; \
+      echo "clock: [$(call quoted_list,$(5))]"; \
+      echo "control_rule: off"; \
+      echo "constants: {scan_en: 0}"; \
       echo "threads: $(THREADS)"; \
       echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
       echo "report_json: 'report.json'"; \
