@@ -230,7 +230,9 @@ qt_slice-lef: qt_slice-abstract-slow qt_slice-gds
 	        -rd lef_out=$(BUILD_ROOT)/qt_slice/abstract/qt_slice.lef -rd strip=$(SLICE_PIN_STRIP))
 
 # EQUIVALENCE
-# The last netlist of a level's flow against its RTL, with scan held off.
+# The last netlist of a level's flow against its RTL, with scan held off. The
+# netlist is first matched register by register with the synthesized one,
+# which names the gate of a layout fault within seconds.
 EQUIV_STAGE ?= place
 EQUIV_TARGETS := $(addsuffix -equiv,$(LEVELS))
 .PHONY: $(EQUIV_TARGETS)
@@ -238,6 +240,9 @@ $(EQUIV_TARGETS): %-equiv: %-$(EQUIV_STAGE)
 	@echo "$* equivalence of the $(EQUIV_STAGE) netlist: log in $(BUILD_ROOT)/$*/logs/equiv.log"
 	@env $(call stage_env,$*) STAGE=$(call stage_database,$(EQUIV_STAGE)) EQUIV_NETLIST=$(BUILD_ROOT)/$*/$(EQUIV_STAGE)_equiv.v \
 	    $(LAYOUT) flow/common/equiv_netlist.tcl > $(BUILD_ROOT)/$*/logs/equiv_netlist.log 2>&1
+	@( $(call match_netlists,$*,$(REAL_BUILD_ROOT)/$*/equiv_layout,$(REAL_BUILD_ROOT)/$*/synth.v,\
+	    $(REAL_BUILD_ROOT)/$*/$(EQUIV_STAGE)_equiv.v,$($*_CLOCKS),$(abspath $(filter $(BUILD_ROOT)/%,$($*_MACRO_LIBS)))) ) \
+	    > $(BUILD_ROOT)/$*/logs/equiv_layout.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/$*/logs/equiv_layout.log; exit 1; }
 	@( $(call prove_equivalence,$*,$(REAL_BUILD_ROOT)/$*/equiv,$(REAL_BUILD_ROOT)/$*/$(EQUIV_STAGE)_equiv.v,\
 	    $(abspath $(call design_files,$*)),$(REAL_BUILD_ROOT)/$*/synth_stages,$($*_CLOCKS),\
 	    $($*_BLACKBOXES),$(abspath $(filter $(BUILD_ROOT)/%,$($*_MACRO_LIBS)))) ) \
@@ -316,9 +321,10 @@ include flow/qt_top_eco/rules.mk
 # Every level from its sources to GDS, then revision C of the top by ECO on
 # the base's database, the sign-off command on each configuration and the
 # project's own checks. Every part runs before the verdict.
-# RECORD=--record renews runs/signoff.csv; RELEASE=--release applies the
-# release bars, under which nothing may be open and the record check compares
-# each figure with runs/signoff.csv.
+# RECORD=--record renews runs/signoff.csv. RELEASE=--release applies the
+# release bars instead, under which nothing may be open and the record check
+# compares each figure with runs/signoff.csv, so the two are never given
+# together.
 SIGNOFF_JOBS ?= 4
 RECORD ?=
 RELEASE ?=

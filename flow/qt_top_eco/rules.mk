@@ -28,12 +28,16 @@ qt_top_eco-gds: qt_top_eco-eco qt_slice-gds
 	        -rd lefs="$(TOP_LEFS)" -rd gds="$(CELL_GDS) $(BUILD_ROOT)/qt_slice/final.gds")
 
 # EQUIVALENCE
-# The revised netlist against the frozen RTL, with the base's synthesis
-# stages as hints.
+# The revised netlist against the base's synthesized netlist register by
+# register, then against the frozen RTL with the base's synthesis stages as
+# hints.
 qt_top_eco-equiv: qt_top_eco-eco
 	@echo "qt_top_eco equivalence of the revised netlist: log in $(ECO_DIR)/logs/equiv.log"
 	@env $(eco_env) STAGE=eco EQUIV_NETLIST=$(ECO_DIR)/eco_equiv.v \
 	    $(LAYOUT) flow/common/equiv_netlist.tcl > $(ECO_DIR)/logs/equiv_netlist.log 2>&1
+	@( $(call match_netlists,qt_top,$(REAL_BUILD_ROOT)/qt_top_eco/equiv_layout,$(REAL_BUILD_ROOT)/qt_top/synth.v,\
+	    $(REAL_BUILD_ROOT)/qt_top_eco/eco_equiv.v,$(qt_top_CLOCKS),$(abspath $(filter $(BUILD_ROOT)/%,$(qt_top_MACRO_LIBS)))) ) \
+	    > $(ECO_DIR)/logs/equiv_layout.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/equiv_layout.log; exit 1; }
 	@( $(call prove_equivalence,qt_top,$(REAL_BUILD_ROOT)/qt_top_eco/equiv,$(REAL_BUILD_ROOT)/qt_top_eco/eco_equiv.v,\
 	    $(abspath $(call design_files,qt_top)),$(REAL_BUILD_ROOT)/qt_top/synth_stages,$(qt_top_CLOCKS),\
 	    $(qt_top_BLACKBOXES),$(abspath $(filter $(BUILD_ROOT)/%,$(qt_top_MACRO_LIBS)))) ) \
