@@ -342,9 +342,10 @@ revision C sign-off                       SIGNOFF PASS at ``qt_top_eco`` in
 hand-off views                            built for both revisions by
                                           ``make handoff`` from the layouts of
                                           commit 80a6363 and its ECO
-equivalence checker at the top            no answer on either revision's
-                                          netlist; the sign-off command's
-                                          equiv and rtl checks prove both
+equivalence checker at the top            both revisions' netlists proved
+                                          against the RTL, with its x values
+                                          as don't care and the control rule
+                                          off (commit b2f6abe)
 top clock tree skew                       27.2, 23.0 and 22.9 ps at SS, TT and
                                           FF against the 30 ps budget of the
                                           specification

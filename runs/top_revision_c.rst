@@ -282,7 +282,10 @@ Other checks
   the settled mode with no reset (no answer after 23 minutes), and registers
   paired one to one (no answer: some registers of the netlist have no
   partner). The sign-off command's equiv and rtl checks prove both netlists,
-  so the checker's proof at the top stays open for both revisions.
+  so the checker's proof at the top stayed open for both revisions. The
+  cause and the fix (the RTL's x values taken as don't care) are in the
+  record of the top's equivalence; since commit b2f6abe the checker proves
+  both revisions' netlists.
 * The scan shift simulation of the revised netlist passed on all twelve
   chains, on every base.
 * Flat timing through the slices' own netlists and parasitics

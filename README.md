@@ -70,19 +70,12 @@ The README's figures and `runs/signoff.csv` come from these runs.
 | scan shift, four-state check | pass | pass at both levels | scan shift passes | make signoff; `make qt_top_eco-scan` |
 
 Open items are listed in `signoff/pending` with their figures and causes
-(the top's skew cause and the equivalence checker at the top), and below.
+(the top's skew cause), and below.
 The runs that decided something are recorded in `runs/`, and `runs/signoff.csv` holds the figures that the
 recorded runs wrote.
 
 Open items:
 
-* The equivalence checker in make (`make qt_top-equiv`, `make
-  qt_top_eco-equiv`) gives no answer on the top's netlists of either
-  revision: in every job tried (as committed, with both resets named, in the
-  settled mode, with registers paired) it ran out of budget or found no
-  relation between the registers. The sign-off command's equiv and rtl checks
-  prove both netlists against the RTL. The slice's netlist is proved by the
-  checker.
 * The top's clock skew is within its budget but its cause is not removed.
   Routing moves whole branches behind clock gates by -7 to +9 ps after the
   tree is balanced on estimated wires. Sizing the gates on the routed wires
@@ -128,6 +121,14 @@ Known weaknesses:
   reach) and a slice's idle during a counter snapshot (masked by the
   crossbar; the slice bench catches it). The slice's own bench does not count
   at a release, where the slice's draw is 27 of 30 and 16 of 20.
+* The equivalence checker proves the top's netlists with the RTL's x values
+  taken as don't care (the egress read past its six slots, which only a
+  power-up state reaches, and five if-chains without an else in the query
+  crossing), and with its control rule off, since it cannot judge the
+  crossings between `clk` and `qclk`. Against the RTL a faulty netlist of the
+  top gives no answer rather than a difference, so a fault of synthesis
+  itself would fail slowly; layout faults fail within seconds at the
+  register-by-register match (`runs/top_equivalence.rst`).
 * Slack near the SRAMs, power and drop rest on the SRAMs' typical-only views
   and on the 5 mW and 4 mW of the limits, so they are estimates.
 
