@@ -77,10 +77,12 @@ recorded runs wrote.
 Open items:
 
 * The top's clock skew is within its budget but its cause is not removed.
-  Routing moves whole branches behind clock gates by -7 to +9 ps after the
-  tree is balanced on estimated wires. Sizing the gates on the routed wires
-  made it worse (29.6 ps at SS), so no fix is in the clock tree script
-  (`runs/scan_order.rst`).
+  The tree is balanced on a wire estimate that misses the detours of its
+  trunk routes, so branches whose trunks route longer land late. The tree
+  builder cannot balance on the forecast that predicts them: loading the
+  extraction rules before the tree gave 46.1 ps at SS, routing the clock on
+  M6 and M7 alone 52.0 ps, and sizing the gates on routed wires 29.6 ps
+  (`runs/top_clock_skew.rst`, `runs/scan_order.rst`).
 * Release: `signoff run signoff/qt_slice.toml --release` on the clean build
   from a checkout of commit ce35454 gave SIGNOFF PASS (29 checks, the
   recorded figures within 2%, the slice's draw without its own bench). The
