@@ -31,7 +31,7 @@ qt_top,exceptions,15
 qt_top,hold_slack_ns,0.008287
 qt_top,max_delays_ns,0.888889
 qt_top,period_ns,0.888889
-qt_top,power_mw,184.076
+qt_top,power_mw,184.236
 qt_top,setup_slack_ns,0.030669
 qt_top,synth_cells,38888
 qt_top,timed_endpoints,67388
@@ -51,7 +51,7 @@ qt_top_eco,exceptions,15
 qt_top_eco,hold_slack_ns,0.008292
 qt_top_eco,max_delays_ns,0.888889
 qt_top_eco,period_ns,0.888889
-qt_top_eco,power_mw,184.083
+qt_top_eco,power_mw,184.243
 qt_top_eco,setup_slack_ns,0.016572
 qt_top_eco,synth_cells,38888
 qt_top_eco,timed_endpoints,67388
