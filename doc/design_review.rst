@@ -158,7 +158,7 @@ plan.
        for a sixth of the SRAM current.
      - serious
      - The top's drop analysis loads each slice's supply pins with the slice's
-       whole power from its own run at the sustained workload (35.44 mW, set
+       whole power from its own run at the sustained workload (35.48 mW, set
        in the top's sign-off configuration), and the M7 to M9 grid is sized
        for it.
      - the ``ir`` check of the top's sign-off run with that load, not run

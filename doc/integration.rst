@@ -270,17 +270,14 @@ the top.
 ======== ====== ====================== ========================================
 level    share  drop, VDD and VSS      run
 ======== ====== ====================== ========================================
-slice    1%     0.224% and 0.218%      slice sign-off in ``make signoff``,
-                                       commit 80a6363
-top      2%     1.293% and 1.172%      top's whole run on the same build,
-                                       commit 009e6b3
-block    3%     1.517% and 1.390%      sum of the two rows, an upper bound
+slice    1%     0.224% and 0.218%      ``make signoff`` at commit 38c3225
+top      2%     1.294% and 1.173%      same run, both revisions
+block    3%     1.518% and 1.391%      sum of the two rows, an upper bound
 ======== ====== ====================== ========================================
 
 The top's analysis loads each slice with its whole power at the sustained
-workload (35.44 mW, the slice's power at commit 3727caf, 0.1% under its
-35.48 mW now), so the top's figure covers the slice current through the
-M7 to M9 grid. The worst points of the top lie over the slices (``u_slice0``
+workload (35.48 mW, the slice's power in the same run), so the top's figure
+covers the slice current through the M7 to M9 grid. The worst points of the top lie over the slices (``u_slice0``
 for ``VDD`` and ``u_slice2`` for ``VSS``).
 
 Typical-only SRAM views
@@ -331,17 +328,18 @@ Status and open items
 ========================================= =====================================
 item                                      status
 ========================================= =====================================
-revision B sign-off                       SIGNOFF PASS at ``qt_slice`` in
-                                          ``make signoff`` on a clean checkout
-                                          of commit 80a6363, and at ``qt_top``
-                                          in its whole run on that build
-                                          (commit 009e6b3)
+revision B sign-off                       SIGNOFF PASS at ``qt_slice`` and
+                                          ``qt_top`` in ``make signoff`` on a
+                                          clean checkout of commit 38c3225
 revision C sign-off                       SIGNOFF PASS at ``qt_top_eco`` in
-                                          its whole run on the clean build of
-                                          commit 80a6363 (commit c36465a)
+                                          the same run
+release bars                              ``qt_slice`` passed; ``qt_top_eco``
+                                          passed all but ``levels`` (a slice
+                                          GDS rewritten after the slice's
+                                          run); ``qt_top`` not run
 hand-off views                            built for both revisions by
-                                          ``make handoff`` from the layouts of
-                                          commit 80a6363 and its ECO
+                                          ``make handoff`` on the build of
+                                          that run, 23 files each
 equivalence checker at the top            both revisions' netlists proved
                                           against the RTL, with its x values
                                           as don't care and the control rule

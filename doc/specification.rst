@@ -485,17 +485,17 @@ worst points need not lie over each other.
 ======= ======= ================= ================= ======================
 rail    level   share             drop              run
 ======= ======= ================= ================= ======================
-VDD     slice   1%                0.224%            slice, commit 80a6363
-VDD     top     2%                1.293%            top, commit 009e6b3
-VDD     block   3%                1.517%            sum
-VSS     slice   1%                0.218%            slice, commit 80a6363
-VSS     top     2%                1.172%            top, commit 009e6b3
-VSS     block   3%                1.390%            sum
+VDD     slice   1%                0.224%            make signoff, 38c3225
+VDD     top     2%                1.294%            make signoff, 38c3225
+VDD     block   3%                1.518%            sum
+VSS     slice   1%                0.218%            make signoff, 38c3225
+VSS     top     2%                1.173%            make signoff, 38c3225
+VSS     block   3%                1.391%            sum
 ======= ======= ================= ================= ======================
 
-The slice figures come from the slice's run in ``make signoff`` on a clean
-checkout of commit 80a6363, and the top's from its whole run on the same
-build at commit 009e6b3 (records in ``runs/``).
+Both levels' figures come from one ``make signoff`` on a clean checkout of
+commit 38c3225, in which the top's analysis loads each slice with the slice's
+35.48 mW (record in ``runs/``). Revision C's top reads the same drop.
 
 Macro power is taken as 5 mW for each 256x128 SRAM and 4 mW for each 2048x39
 SRAM. The drop analysis of the top must load the M6 supply pins of each slice

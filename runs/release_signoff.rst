@@ -1,0 +1,132 @@
+Release 1.0: whole sign-off of both revisions
+=============================================
+
+``make signoff SIGNOFF_JOBS=12 RECORD=--record`` ran on a clean checkout of
+commit 38c3225 with an empty build folder. It built the slice and the top
+from their sources to GDS (about ten minutes), revision C by ECO on the
+base's routed database, then ran the sign-off command on ``qt_slice``,
+``qt_top`` and ``qt_top_eco`` one after the other, and the project's own
+checks. The layouts are those of commit 80a6363 and its ECO, and every
+layout figure below equals that of the clean build of that commit. The only
+change to the
+configurations is the slice's load in the top's drop analysis, now the
+35.48 mW of the slice's own run in place of 35.44 mW.
+
+A first call of this run, with ``--record`` and ``--release`` together, was
+refused by the sign-off command at its start ("CI and releases compare
+figures with the record; write it in a run of your own"), so the record and
+the release bars are given in separate runs.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS qt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qt_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The slice's run took about 8 minutes, the top's 88 and revision C's
+93. At ``-j 12`` the top's run spends most of its time in checks
+that run on one core (timing audits, the routing check).
+
+=============================== ================= ================= =================
+figure                          ``qt_slice``      ``qt_top``        ``qt_top_eco``
+=============================== ================= ================= =================
+setup slack, SS                 +140.3 ps         +30.7 ps          +16.6 ps
+hold slack, FF                  +7.5 ps           +8.3 ps           +8.3 ps
+cells at synthesis              14,951            38,888            same netlist
+cell area (without macros)      3,126 um2         9,116 um2         9,143 um2
+power, sustained workload       35.48 mW          184.2 mW          184.2 mW
+static drop, VDD                0.224%            1.294%            1.294%
+static drop, VSS                0.218%            1.173%            1.173%
+mutants, all and control        28/30, 19/20      28/30, 20/20      28/30, 20/20
+DRC, LVS, routing               clean             clean             clean
+=============================== ================= ================= =================
+
+The drop of each rail across the hierarchy is the slice's plus the top's:
+1.518% on VDD and 1.391% on VSS, against the requirements' 3% for each rail.
+The top's DRC ran on 342 of its 1,710 windows and the slice's on 36 of 169,
+as the command draws them; ASAP7 has no LVS deck, so the command traced the
+GDS's metal and vias to the cells' pins.
+
+Own checks
+----------
+
+Revision C's frozen check found 460 cells added, 33 removed, 99 resized and
+186 moved (778 against the goal of 1,500), no change to ports, logic, clock
+tree or outline, and 887 nets rerouted. Its worst setup path is ``out_ready``
+to the egress head gate's enable, at +16.6 ps.
+
+=================================== =========================================
+own check                           result in this run
+=================================== =========================================
+scan shift, slice                   pass, 2 chains of 2,167 flops
+scan shift, top                     pass, 12 chains
+four-state check                    pass
+flat timing, revision B             +30.3 ps setup at SS, +7.2 ps hold at FF,
+                                    no failing endpoint in either mode
+layout targets, both levels         pass; clock skew 17.4/11.0/10.6 ps in the
+                                    slice, 27.2/23.0/22.9 ps at the top
+register locations, revision C      pass, 15,913 compared, none moved
+flat timing, revision C             +15.8 ps setup at SS, +7.3 ps hold at FF
+layout targets, revision C          pass, SLVT 4.75% of the top's own cells
+scan shift, revision C              pass
+equivalence checker, revision C     no answer (exit 2) after 13 minutes
+=================================== =========================================
+
+The equivalence job in this run was that of commit 38c3225, with the RTL's x
+values free, and it gave no answer as in every earlier run, so ``make
+signoff`` ended with exit 2 on that target alone. Its fix came in commits
+1c33246 and b2f6abe (record of the top's equivalence). From a checkout of
+commit 2c8042d on this same build, ``make qt_top_eco-equiv``, ``make
+qt_top-equiv`` (placed netlist), ``make qt_top-equiv EQUIV_STAGE=eco``
+(revision B's final netlist) and ``make qt_slice-equiv EQUIV_STAGE=route``
+all proved their netlists against the RTL.
+
+That checkout's first call rebuilt every stage in place, because the
+equivalence recipe shares a file with the synthesis command, which is an
+input of the synthesis stage. The rebuilt files equal the ones that the three
+whole runs read, by the sha256 that each run recorded (slice views and GDS,
+both tops' DEF and the synthesized netlist); the slice's GDS differs only in
+the date stamps of its 170 cells. The rebuild ran while the release run of
+revision C below was reading the same build.
+
+Release bars
+------------
+
+The release runs ran on the same build from a checkout of commit 2c8042d,
+whose ``runs/signoff.csv`` holds the figures of the run above.
+
+``signoff run signoff/qt_top_eco.toml --release -j 12`` took 99 minutes:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 5934 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail qt_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL qt_top_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+The slice's GDS had been rewritten by the rebuild described above, with the
+same layout and new date stamps, after the slice's own run had judged it, so
+the ``levels`` check found no slice run on this GDS. Every other check
+passed, and every recorded figure was within 2%.
+
+``signoff run signoff/qt_slice.toml --release -j 12`` then judged the
+rewritten GDS in 9 minutes: SIGNOFF PASS, 29 checks, 20 of 20 recorded
+figures within 2%, and the mutant draw without the slice's own bench (27 of
+30 and 16 of 20). The whole run's slice
+report was kept beside it. After it, ``signoff run
+signoff/qt_top_eco.toml --only levels`` passed (1 of 1). Revision C's
+release run was not made again in full, and the release run of ``qt_top``
+was not made: each takes about 95 minutes here, and the session had no room
+left.
+
+Hand-off
+--------
+
+``make handoff`` from the same checkout, on this build, wrote 23 files for
+each revision into ``build/handoff``. It rebuilt both tops' GDS first,
+because their stage stamps had changed with the rebuild.

@@ -18,56 +18,62 @@ to the north edge by ECO.
 
 ## Status
 
-Release 1.0 is the commit that brings this README. Its sources, scripts and
-configurations are those of commit c36465a, on which revision C was signed
-off; the later commits change only records, documents and the open items of
-`signoff/pending`. The RTL is frozen at commit 2b4f7df.
+Release 1.0 is the commit that brings this README. Its layouts,
+constraints and sign-off configurations are those of commit 38c3225, on
+which `make signoff` gave SIGNOFF PASS for all three configurations; the
+later commits change the equivalence
+recipe (the checker's job, not any layout), records, documents and the open
+items of `signoff/pending`. The RTL is frozen at commit 2b4f7df.
 
 Both revisions are built from one RTL. Revision B is the base, placed and
 routed from the sources; revision C is an ECO of the base's routed database
 that moves the `q_` pins to the north edge and tightens the egress budget to
-52%. The figures come from these runs:
+52%. The figures come from one run, `make signoff SIGNOFF_JOBS=12
+RECORD=--record` on a clean checkout of commit 38c3225 with an empty build
+folder (`runs/release_signoff.rst`):
 
-* `make signoff RECORD=--record` on a clean checkout of commit 80a6363 with an
-  empty build folder: `qt_slice` gave SIGNOFF PASS, and the project's own
-  checks passed (scan shift of both levels, four-state check, flat timing,
-  layout targets). The top's run in it was stopped after the disk filled and
-  broke its DRC (`runs/top_signoff.rst`).
-* The top's whole run on that same build, from a checkout of commit 009e6b3,
-  whose top is that of 80a6363: SIGNOFF PASS, 29 checks.
-* The function group of the slice on commit 009e6b3, which adds the slice's
-  own bench: bench, coverage, mutants and gate simulation pass.
-* Revision C's whole run, `signoff run signoff/qt_top_eco.toml -j 8 --record`,
-  on that same build from a checkout of commit c36465a, after `make
-  qt_top_eco-gds`: SIGNOFF PASS, 30 checks. `make qt_top_eco-checks` on the
-  same build: register locations, flat timing (+15.8 ps, +7.3 ps), layout
-  targets and scan shift pass; the equivalence checker gives no answer.
-
-The README's figures and `runs/signoff.csv` come from these runs.
+* SIGNOFF PASS at `qt_slice` (28 checks), `qt_top` (29) and `qt_top_eco`
+  (30), each with `--record`.
+* The project's own checks passed: scan shift of both levels, the four-state
+  check, flat timing, the layout targets, and revision C's register
+  locations, flat timing, layout targets and scan shift. The equivalence
+  checker's job of that commit gave no answer on revision C's netlist, as
+  in every earlier run, so `make signoff` ended with an error on that target
+  alone; its fix (commit b2f6abe) proves the netlists of both revisions on
+  that same build.
+* Release bars, on the same build from a checkout of commit 2c8042d:
+  `qt_top_eco` passed 30 checks with every recorded figure within 2% (22 of
+  22), and failed `levels` only, because the slice's GDS had been rewritten
+  with new date stamps after the slice's own run (a rebuild of identical
+  layouts, `runs/release_signoff.rst`). `qt_slice` then gave SIGNOFF PASS
+  under the release bars on that GDS (29 checks, 20 of 20 recorded figures
+  within 2%), and the `levels` check of `qt_top_eco` alone passed after it.
+  The release run of `qt_top` was not made.
 
 | target | limit | revision B | revision C | run |
 |---|---|---|---|---|
 | sustained updates per cycle | at least 1.5 | 1.731 | same RTL | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | bench run `latency` |
-| slice setup and hold slack | 0 | +140.3 ps at SS, +7.5 ps at FF | same slice | slice, make signoff at 80a6363 |
-| top setup and hold slack | 0 | +30.7 ps at SS, +8.3 ps at FF | +16.6 ps at SS, +8.3 ps at FF | top at 009e6b3; revision C at c36465a |
-| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.6 ps at SS | each level's run |
-| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +172.4 ps at SS | each level's run |
-| flat timing, top and slices | 0 | +30.3 ps setup at SS, +7.2 ps hold at FF | +15.8 ps, +7.3 ps | make signoff at 80a6363; `make qt_top_eco-flat-timing` |
-| ECO cells added, removed, resized, moved | at most 1,500 | | 460 added, 33 removed, 99 resized, 186 moved: 778 | revision C run, frozen check |
-| register locations in the ECO | unchanged | | 0 of 15,913 moved | `make qt_top_eco-registers` |
+| slice setup and hold slack | 0 | +140.3 ps at SS, +7.5 ps at FF | same slice | make signoff at 38c3225 |
+| top setup and hold slack | 0 | +30.7 ps at SS, +8.3 ps at FF | +16.6 ps at SS, +8.3 ps at FF | make signoff at 38c3225 |
+| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.6 ps at SS | make signoff at 38c3225 |
+| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +172.4 ps at SS | make signoff at 38c3225; ECO stage report |
+| flat timing, top and slices | 0 | +30.3 ps setup at SS, +7.2 ps hold at FF | +15.8 ps setup at SS, +7.3 ps hold at FF | make signoff at 38c3225 |
+| ECO cells added, removed, resized, moved | at most 1,500 | | 460 added, 33 removed, 99 resized, 186 moved: 778 | make signoff at 38c3225, frozen check |
+| register locations in the ECO | unchanged | | 0 of 15,913 moved | make signoff at 38c3225 |
 | outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | goals of each run |
-| slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | same slice | slice run |
-| top's own cells at synthesis | 17,000 planned | 38,888 | same netlist | top run |
-| SLVT share | at most 25% of cells | 9.97% of the slice, 4.79% of the top's own | 4.75% of the top's own | `make layout-targets` |
-| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 17.4/11.0/10.6 ps; top 27.2/23.0/22.9 ps (SS/TT/FF) | same trees | `make layout-targets` at 80a6363 |
+| slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | same slice | make signoff at 38c3225 |
+| top's own cells at synthesis | 17,000 planned | 38,888 | same netlist | make signoff at 38c3225 |
+| SLVT share | at most 25% of cells | 9.97% of the slice, 4.79% of the top's own | 4.75% of the top's own | make signoff at 38c3225 |
+| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 17.4/11.0/10.6 ps; top 27.2/23.0/22.9 ps (SS/TT/FF) | same trees | make signoff at 38c3225 |
 | hold cells | | slice 689 (3,213 before the scan order), top 2,532 (11,109) | top 2,517 (the ECO removed 13 and made 2 into buffers) | flow reports at 80a6363 and of the ECO |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20 with its own bench (27/30, 16/20 without); top 28/30, 20/20 | same | slice function run at 009e6b3; top run |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice passes | same | each run |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.224% + 1.293% = 1.517%; VSS 0.218% + 1.172% = 1.390% | top 1.29% VDD and 1.17% VSS, as in B | slice at 80a6363, top at 009e6b3 |
-| power | | 35.48 mW a slice, 184.1 mW the whole block | 184.1 mW the whole block | each run |
-| DRC, LVS, routing | clean | clean at both levels (the top's DRC on 342 of its 1,710 windows) | clean | each run |
-| scan shift, four-state check | pass | pass at both levels | scan shift passes | make signoff; `make qt_top_eco-scan` |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20 with its own bench (27/30, 16/20 without); top 28/30, 20/20 | 28/30, 20/20 | make signoff at 38c3225 |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | make signoff at 38c3225 |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.224% + 1.294% = 1.518%; VSS 0.218% + 1.173% = 1.391% | top 1.294% VDD and 1.173% VSS, as in B | make signoff at 38c3225 |
+| power | | 35.48 mW a slice, 184.2 mW the whole block | 184.2 mW the whole block | make signoff at 38c3225 |
+| DRC, LVS, routing | clean | clean at both levels (the top's DRC on 342 of its 1,710 windows) | clean | make signoff at 38c3225 |
+| scan shift, four-state check | pass | pass at both levels | scan shift passes | make signoff at 38c3225 |
+| equivalence checker, RTL to layout netlist | proved | proved, placed and final netlists | proved | `make qt_top-equiv`, `make qt_top_eco-equiv` at 2c8042d on the same build |
 
 Open items are listed in `signoff/pending` with their figures and causes
 (the top's skew cause), and below.
@@ -82,17 +88,16 @@ Open items:
   builder cannot balance on the forecast that predicts them: loading the
   extraction rules before the tree gave 46.1 ps at SS, routing the clock on
   M6 and M7 alone 52.0 ps, and sizing the gates on routed wires 29.6 ps
-  (`runs/top_clock_skew.rst`, `runs/scan_order.rst`).
-* Release: `signoff run signoff/qt_slice.toml --release` on the clean build
-  from a checkout of commit ce35454 gave SIGNOFF PASS (29 checks, the
-  recorded figures within 2%, the slice's draw without its own bench). The
-  release runs of `qt_top` and `qt_top_eco` were not made: each takes about
-  100 minutes here, and the session had no room left for them.
-* The three configurations were not signed off in one `make signoff` run: the
-  runs above are a clean `make signoff` of the base, the top's whole run made
-  again on its build, and revision C's run, each named with its commit.
-* The top's drop analysis loads each slice with 35.44 mW, the slice's power at
-  commit 3727caf; the slice now draws 35.48 mW.
+  (`runs/top_clock_skew.rst`, `runs/scan_order.rst`). The clock wire layer
+  that the top's clock tree script sets for the estimate has no effect with
+  our router, which prices clock wires by the layers they may use; the
+  slice's script sets it too, and was not checked.
+* Release: the release run of `qt_top` was not made, since a whole run of
+  the top takes about 90 minutes here and the session had no room left for
+  it. Revision C's release run failed `levels` alone, on a slice GDS that
+  had been rewritten after the slice's own run; the slice's release run on
+  that GDS passed, and `levels` alone then passed, but revision C's release
+  run was not made again in full.
 
 Known weaknesses:
 
@@ -147,7 +152,9 @@ both levels.
 included, then revision C by ECO on the base's routed database, and runs the
 sign-off command on `qt_slice`, `qt_top` and `qt_top_eco`, the scan shift
 simulation of both levels, the four-state check, flat timing, the layout
-target checks and revision C's own checks. `make handoff` then writes the
+target checks and revision C's own checks. `RECORD=--record` renews
+`runs/signoff.csv`; `RELEASE=--release` applies the release bars instead,
+which compare every figure with that record. `make handoff` then writes the
 hand-off views of both revisions into `build/handoff`. Neither runs in CI.
 
 Other targets:
