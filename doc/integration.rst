@@ -329,17 +329,18 @@ Status and open items
 item                                      status
 ========================================= =====================================
 revision B sign-off                       SIGNOFF PASS at ``qt_slice`` and
-                                          ``qt_top`` in ``make signoff`` on a
-                                          clean checkout of commit 38c3225
+                                          ``qt_top`` under the release bars
+                                          in ``make signoff`` on a clean
+                                          checkout of commit c57d538, and in
+                                          the record run at commit 38c3225
 revision C sign-off                       SIGNOFF PASS at ``qt_top_eco`` in
-                                          the same run
-release bars                              ``qt_slice`` passed; ``qt_top_eco``
-                                          passed all but ``levels`` (a slice
-                                          GDS rewritten after the slice's
-                                          run); ``qt_top`` not run
+                                          the same two runs
+release bars                              passed at all three configurations
+                                          in the release run, every recorded
+                                          figure within 2%
 hand-off views                            built for both revisions by
                                           ``make handoff`` on the build of
-                                          that run, 23 files each
+                                          the release run, 23 files each
 equivalence checker at the top            both revisions' netlists proved
                                           against the RTL, with its x values
                                           as don't care and the control rule

@@ -197,8 +197,19 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0 (DRC and LVS clean); drop 1.29% VDD
      - 9,143
 
-   * - Release 1.0: make signoff from a clean checkout, all three configurations
+   * - Release 1.0, record run: make signoff from a clean checkout, all three configurations
      - 38c3225
+     - ``qt_slice``, ``qt_top``, ``qt_top_eco``
+     - sign-off
+     - +140.3; +30.7; +16.6
+     - 0; 0; 0
+     - +7.5; +8.3; +8.3
+     - 0
+     - 0 (DRC and LVS clean); drop 0.22%, 1.29%, 1.29% VDD
+     - 3,126; 9,116; 9,143
+
+   * - Release 1.0, release run: make signoff from a clean checkout under the release bars, all three configurations
+     - c57d538
      - ``qt_slice``, ``qt_top``, ``qt_top_eco``
      - sign-off
      - +140.3; +30.7; +16.6

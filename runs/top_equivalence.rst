@@ -94,6 +94,14 @@ against the RTL the checker finds no trace from an unknown power-up through
 the reset handshake to the fault, so a fault of synthesis itself would fail
 slowly and without a name. Layout faults fail at the first link.
 
+In make signoff
+---------------
+
+In the release run of ``make signoff`` on a clean checkout of commit c57d538
+(``runs/release_signoff.rst``), revision C's own checks ran this recipe: the
+register match and then the proof against the RTL, which ended "No
+difference was found" with exit 0, so ``make signoff`` ended with exit 0.
+
 What stays open
 ---------------
 

@@ -19,61 +19,58 @@ to the north edge by ECO.
 ## Status
 
 Release 1.0 is the commit that brings this README. Its layouts,
-constraints and sign-off configurations are those of commit 38c3225, on
-which `make signoff` gave SIGNOFF PASS for all three configurations; the
-later commits change the equivalence
-recipe (the checker's job, not any layout), records, documents and the open
-items of `signoff/pending`. The RTL is frozen at commit 2b4f7df.
+constraints and sign-off configurations are those of commit 38c3225; the
+later commits change the equivalence recipe (the checker's job, not any
+layout), records, documents and the open items of `signoff/pending`. The RTL
+is frozen at commit 2b4f7df.
 
 Both revisions are built from one RTL. Revision B is the base, placed and
 routed from the sources; revision C is an ECO of the base's routed database
 that moves the `q_` pins to the north edge and tightens the egress budget to
-52%. The figures come from one run, `make signoff SIGNOFF_JOBS=12
-RECORD=--record` on a clean checkout of commit 38c3225 with an empty build
-folder (`runs/release_signoff.rst`):
+52%. Two runs of `make signoff` from a clean checkout with an empty build
+folder sign them off (`runs/release_signoff.rst`):
 
-* SIGNOFF PASS at `qt_slice` (28 checks), `qt_top` (29) and `qt_top_eco`
-  (30), each with `--record`.
-* The project's own checks passed: scan shift of both levels, the four-state
-  check, flat timing, the layout targets, and revision C's register
-  locations, flat timing, layout targets and scan shift. The equivalence
-  checker's job of that commit gave no answer on revision C's netlist, as
-  in every earlier run, so `make signoff` ended with an error on that target
-  alone; its fix (commit b2f6abe) proves the netlists of both revisions on
-  that same build.
-* Release bars, on the same build from a checkout of commit 2c8042d:
-  `qt_top_eco` passed 30 checks with every recorded figure within 2% (22 of
-  22), and failed `levels` only, because the slice's GDS had been rewritten
-  with new date stamps after the slice's own run (a rebuild of identical
-  layouts, `runs/release_signoff.rst`). `qt_slice` then gave SIGNOFF PASS
-  under the release bars on that GDS (29 checks, 20 of 20 recorded figures
-  within 2%), and the `levels` check of `qt_top_eco` alone passed after it.
-  The release run of `qt_top` was not made.
+* Release run, `make signoff SIGNOFF_JOBS=12 RELEASE=--release` at commit
+  c57d538: SIGNOFF PASS under the release bars at `qt_slice` (29 checks),
+  `qt_top` (30) and `qt_top_eco` (31), with every recorded figure within 2%
+  of the record and the slice run judging the GDS that both tops read. The
+  project's own checks all passed in it: scan shift of both levels, the
+  four-state check, flat timing, the layout targets, and revision C's
+  register locations, equivalence proof, flat timing, layout targets and scan
+  shift. `make` ended with exit 0 after 222 minutes. `make handoff` on that
+  build then wrote the views of both revisions.
+* Record run, `make signoff SIGNOFF_JOBS=12 RECORD=--record` at commit
+  38c3225: SIGNOFF PASS at all three configurations; it wrote
+  `runs/signoff.csv`. Its equivalence job gave no answer on revision C, the
+  one target that failed in it, which the recipe of commit b2f6abe fixed.
+
+Every figure below came out the same in both runs; the table names the
+release run.
 
 | target | limit | revision B | revision C | run |
 |---|---|---|---|---|
 | sustained updates per cycle | at least 1.5 | 1.731 | same RTL | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | bench run `latency` |
-| slice setup and hold slack | 0 | +140.3 ps at SS, +7.5 ps at FF | same slice | make signoff at 38c3225 |
-| top setup and hold slack | 0 | +30.7 ps at SS, +8.3 ps at FF | +16.6 ps at SS, +8.3 ps at FF | make signoff at 38c3225 |
-| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.6 ps at SS | make signoff at 38c3225 |
-| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +172.4 ps at SS | make signoff at 38c3225; ECO stage report |
-| flat timing, top and slices | 0 | +30.3 ps setup at SS, +7.2 ps hold at FF | +15.8 ps setup at SS, +7.3 ps hold at FF | make signoff at 38c3225 |
-| ECO cells added, removed, resized, moved | at most 1,500 | | 460 added, 33 removed, 99 resized, 186 moved: 778 | make signoff at 38c3225, frozen check |
-| register locations in the ECO | unchanged | | 0 of 15,913 moved | make signoff at 38c3225 |
+| slice setup and hold slack | 0 | +140.3 ps at SS, +7.5 ps at FF | same slice | release run at c57d538 |
+| top setup and hold slack | 0 | +30.7 ps at SS, +8.3 ps at FF | +16.6 ps at SS, +8.3 ps at FF | release run at c57d538 |
+| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.6 ps at SS | release run at c57d538 |
+| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +172.4 ps at SS | record run at 38c3225; ECO stage report |
+| flat timing, top and slices | 0 | +30.3 ps setup at SS, +7.2 ps hold at FF | +15.8 ps setup at SS, +7.3 ps hold at FF | release run at c57d538 |
+| ECO cells added, removed, resized, moved | at most 1,500 | | 460 added, 33 removed, 99 resized, 186 moved: 778 | release run at c57d538, frozen check |
+| register locations in the ECO | unchanged | | 0 of 15,913 moved | release run at c57d538 |
 | outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | goals of each run |
-| slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | same slice | make signoff at 38c3225 |
-| top's own cells at synthesis | 17,000 planned | 38,888 | same netlist | make signoff at 38c3225 |
-| SLVT share | at most 25% of cells | 9.97% of the slice, 4.79% of the top's own | 4.75% of the top's own | make signoff at 38c3225 |
-| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 17.4/11.0/10.6 ps; top 27.2/23.0/22.9 ps (SS/TT/FF) | same trees | make signoff at 38c3225 |
+| slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | same slice | release run at c57d538 |
+| top's own cells at synthesis | 17,000 planned | 38,888 | same netlist | release run at c57d538 |
+| SLVT share | at most 25% of cells | 9.97% of the slice, 4.79% of the top's own | 4.75% of the top's own | release run at c57d538 |
+| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 17.4/11.0/10.6 ps; top 27.2/23.0/22.9 ps (SS/TT/FF) | top 27.2/22.0/22.8 ps, same trees | release run at c57d538 |
 | hold cells | | slice 689 (3,213 before the scan order), top 2,532 (11,109) | top 2,517 (the ECO removed 13 and made 2 into buffers) | flow reports at 80a6363 and of the ECO |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20 with its own bench (27/30, 16/20 without); top 28/30, 20/20 | 28/30, 20/20 | make signoff at 38c3225 |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | make signoff at 38c3225 |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.224% + 1.294% = 1.518%; VSS 0.218% + 1.173% = 1.391% | top 1.294% VDD and 1.173% VSS, as in B | make signoff at 38c3225 |
-| power | | 35.48 mW a slice, 184.2 mW the whole block | 184.2 mW the whole block | make signoff at 38c3225 |
-| DRC, LVS, routing | clean | clean at both levels (the top's DRC on 342 of its 1,710 windows) | clean | make signoff at 38c3225 |
-| scan shift, four-state check | pass | pass at both levels | scan shift passes | make signoff at 38c3225 |
-| equivalence checker, RTL to layout netlist | proved | proved, placed and final netlists | proved | `make qt_top-equiv`, `make qt_top_eco-equiv` at 2c8042d on the same build |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20 with its own bench (record run at 38c3225); 27/30, 16/20 without it (release run, where it does not count); top 28/30, 20/20 | 28/30, 20/20 | release run at c57d538; record run at 38c3225 |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | release run at c57d538 |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.224% + 1.294% = 1.518%; VSS 0.218% + 1.173% = 1.391% | top 1.294% VDD and 1.173% VSS, as in B | release run at c57d538 |
+| power | | 35.48 mW a slice, 184.2 mW the whole block | 184.2 mW the whole block | release run at c57d538 |
+| DRC, LVS, routing | clean | clean at both levels (the top's DRC on 342 of its 1,710 windows) | clean | release run at c57d538 |
+| scan shift, four-state check | pass | pass at both levels | scan shift passes | release run at c57d538 |
+| equivalence checker, RTL to layout netlist | proved | proved, placed and final netlists | proved | revision B: `make qt_top-equiv` at 2c8042d on the record run's build; revision C: release run at c57d538 |
 
 Open items are listed in `signoff/pending` with their figures and causes
 (the top's skew cause), and below.
@@ -92,12 +89,6 @@ Open items:
   that the top's clock tree script sets for the estimate has no effect with
   our router, which prices clock wires by the layers they may use; the
   slice's script sets it too, and was not checked.
-* Release: the release run of `qt_top` was not made, since a whole run of
-  the top takes about 90 minutes here and the session had no room left for
-  it. Revision C's release run failed `levels` alone, on a slice GDS that
-  had been rewritten after the slice's own run; the slice's release run on
-  that GDS passed, and `levels` alone then passed, but revision C's release
-  run was not made again in full.
 
 Known weaknesses:
 
