@@ -78,39 +78,43 @@ module qt_map (
     logic [38:0] bank_data [4];
 
     qt_map_ram u_bank0 (
-        .clk   (clk),
-        .ce    (map_enable[0]),
-        .we    (map_write[0]),
-        .addr  (map_row[10:0]),
-        .wdata (map_data),
-        .rdata (bank_data[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (map_enable[0]),
+        .we      (map_write[0]),
+        .addr    (map_row[10:0]),
+        .wdata   (map_data),
+        .rdata   (bank_data[0])
     );
 
     qt_map_ram u_bank1 (
-        .clk   (clk),
-        .ce    (map_enable[1]),
-        .we    (map_write[1]),
-        .addr  (map_row[21:11]),
-        .wdata (map_data),
-        .rdata (bank_data[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (map_enable[1]),
+        .we      (map_write[1]),
+        .addr    (map_row[21:11]),
+        .wdata   (map_data),
+        .rdata   (bank_data[1])
     );
 
     qt_map_ram u_bank2 (
-        .clk   (clk),
-        .ce    (map_enable[2]),
-        .we    (map_write[2]),
-        .addr  (map_row[32:22]),
-        .wdata (map_data),
-        .rdata (bank_data[2])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (map_enable[2]),
+        .we      (map_write[2]),
+        .addr    (map_row[32:22]),
+        .wdata   (map_data),
+        .rdata   (bank_data[2])
     );
 
     qt_map_ram u_bank3 (
-        .clk   (clk),
-        .ce    (map_enable[3]),
-        .we    (map_write[3]),
-        .addr  (map_row[43:33]),
-        .wdata (map_data),
-        .rdata (bank_data[3])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (map_enable[3]),
+        .we      (map_write[3]),
+        .addr    (map_row[43:33]),
+        .wdata   (map_data),
+        .rdata   (bank_data[3])
     );
 
     // READ STAGE REGISTERS

@@ -162,12 +162,13 @@ module qt_slice #(
     // STATE BANKS
     for (genvar b = 0; b < 4; b++) begin : g_bank
         qt_state_ram u_ram (
-            .clk   (clk),
-            .ce    (ram_ce[b]),
-            .we    (ram_we[b]),
-            .addr  (ram_addr[b]),
-            .wdata (ram_wdata[b]),
-            .rdata (ram_rdata[b])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ce      (ram_ce[b]),
+            .we      (ram_we[b]),
+            .addr    (ram_addr[b]),
+            .wdata   (ram_wdata[b]),
+            .rdata   (ram_rdata[b])
         );
     end
 
