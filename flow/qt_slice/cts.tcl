@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -buf_list $clock_buffers
 global_connect
 detailed_placement
 

@@ -55,8 +55,13 @@ set full_rows [expr {$side * $core_aspect / $row_height - $sram_rows}]
 set tap_count [expr {$full_rows * (2 + floor($side / (2 * $tap_distance))) + $sram_rows * 4}]
 set core_area [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $core_utilization}]
 
-set rows [expr {int(round(sqrt($core_area * $core_aspect) / $row_height))}]
-set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+set planned_area $core_area
+set rows $outline_rows
+set sites $outline_sites
+set outline_area [expr {$rows * $row_height * $sites * $site_width}]
+if {abs($planned_area / $outline_area - 1.0) > $outline_tolerance} {
+    error "floorplan: the cells need [format %.1f $planned_area] um2 of core at the planned utilization, against the fixed outline's [format %.1f $outline_area]"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
