@@ -330,6 +330,14 @@ set balanced [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tc
 report_check chains [expr {$balanced && $on_chains == $scan_flops && ![llength $chain_faults]}] \
     "[llength $lengths] chains of [join $lengths {, }] flops, $on_chains of $scan_flops scan flops on them [lrange $chain_faults 0 2]"
 
+# SRAM CLOCK GATES
+# Each SRAM is clocked through its own gate, which stands beside its clock
+# pin so that the gated net stays short.
+source scripts/sram_gates.tcl
+set gate_faults [sram_gate_faults $macros $sram_gate_reach]
+report_check sram_gates [expr {[llength $macros] == 4 && ![llength $gate_faults]}] \
+    "[llength $macros] SRAMs, gates within $sram_gate_reach um of the clock pin, [llength $gate_faults] faults [lrange $gate_faults 0 2]"
+
 # THRESHOLD VOLTAGE
 # Taps and fillers hold no logic, so they are not counted.
 set slvt 0

@@ -162,6 +162,20 @@ foreach inst $slices {
 report_check slices [expr {[llength $slices] == 4 && ![llength $misplaced]}] \
     "grid $slice_grid um, [join $placed {, }], [llength $misplaced] faults [lrange $misplaced 0 3]"
 
+# SRAM CLOCK GATES
+# Each SRAM is clocked through its own gate, which stands beside its clock
+# pin so that the gated net stays short.
+source scripts/sram_gates.tcl
+set map_banks {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "qt_slice"} {
+        lappend map_banks $inst
+    }
+}
+set gate_faults [sram_gate_faults $map_banks $sram_gate_reach]
+report_check sram_gates [expr {[llength $map_banks] == 4 && ![llength $gate_faults]}] \
+    "[llength $map_banks] SRAMs, gates within $sram_gate_reach um of the clock pin, [llength $gate_faults] faults [lrange $gate_faults 0 2]"
+
 # THRESHOLD VOLTAGE
 # The top's own cells, without taps and fillers, which hold no logic. The
 # slices are counted by their own check.

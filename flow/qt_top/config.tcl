@@ -57,6 +57,7 @@ set scan_end_excluded {*.meta*} ;# synchronizer first stages may not end a chain
 set scan_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
+set sram_gate_reach 10.0        ;# um from an SRAM clock pin to its clock gate
 # As in the slice, the port skew limit of 30 ps sets the tree's own. The
 # slices are sinks whose own insertion delay the builder takes from their
 # timing views, so their clock pins are reached that much earlier.
