@@ -23,6 +23,12 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Power is judged over the bench's steady window of the sustained workload,
+# which leaves out the reset sweep, the map load and the ramp.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qt_slice_func.sdc", "constraints/qt_slice_drivers.sdc"]
