@@ -374,10 +374,39 @@ global placement.
   10 ns.
 
 Clock gates are ICG cells behind ``qt_clock_gate``, with the test enable on
-``scan_en``. They gate the queue entries, the state pipeline registers and the
-configuration registers. The synchronized reset of a domain is ORed into the
-enable of each clock gate in that domain. Without it a gated register would
-miss the reset, because its enable is low while reset is held.
+``scan_en``. They gate the queue entries, the state pipeline registers, the
+configuration registers and every SRAM. The synchronized reset of a domain is
+ORed into the enable of each clock gate of registers in that domain. Without
+it a gated register would miss the reset, because its enable is low while
+reset is held.
+
+SRAM clocks. Each SRAM wrapper (``qt_state_ram``, ``qt_map_ram``) clocks its
+macro through a gate of its own, whose enable is the macro's chip enable. The
+chip enable already comes from a register (``ram_ce`` in the slice's
+read-modify-write, ``map_enable`` in the expander), so the gate latches it in
+the low phase before the edge that uses it, and the macro sees exactly the
+edges on which the chip enable is high. Reset is not ORed into these enables:
+the macros hold no state that reset clears, and both chip enable registers
+are held low during reset.
+
+* Functional mode: a state bank is clocked only in cycles of a read, a
+  write-back, a query read or the sweep, and a map bank only for a lookup, a
+  replay, a map write or the sweep.
+* Shift mode: ``scan_en`` opens every SRAM gate, so each macro is clocked on
+  every shift edge, and its chip enable, write enable and address follow
+  their registers as the chains shift. A macro can therefore be read or
+  written at random during shift, exactly as an ungated macro would be. Its
+  contents are not kept across a scan load, and the sweep after ``rst_n``
+  clears them again.
+* Capture cycle (``scan_en`` low): the gate follows the chip enable register
+  as in functional mode.
+
+The gate sits beside its macro's clock pin. Its enable is due a setup time
+before the clock edge at the gate, which comes earlier than the edge at the
+macro by the gate's own delay, so the enable path is timed as a clock gating
+check. The clock tree stages keep every macro clock pin within the skew bound
+of the register mean, gate included, and the layout target check measures
+it.
 
 Floorplan
 ---------
