@@ -86,6 +86,18 @@ and the older goes on lane 0. A replay registered in the previous cycle takes
 one of the two slots and its bank first, and then at most one new entry is
 picked on another bank.
 
+The window holds six items in age order, and its slots shift when an older item
+leaves. A slot keeps only what the pick, the barrier and the map address read
+every cycle (kind, primary bank and row) and a one-hot pointer to one of six
+payload entries. The entries hold the word, stamp, fingerprint and secondary
+row, each behind its own clock gate, and stay in place from arrival to issue.
+An arriving item is written into a free entry, and the entry is free again from
+the cycle after its item is issued or taken as a command. The window takes
+items only while it holds four or fewer, so two entries are always free for
+them. The lane select and every command read their payload through the
+pointer, which adds one AND-OR level between the pick and the lane registers
+and none to the pick.
+
 Map lookup
 ~~~~~~~~~~
 

@@ -54,6 +54,7 @@ module qt_expander (
 
     localparam int WINDOW_SLOTS = 6;
     localparam int PICK_SLOTS = 4;
+    localparam int PAYLOAD_ENTRIES = WINDOW_SLOTS;
 
     localparam logic [1:0] KIND_ENTRY = 2'd0;
     localparam logic [1:0] KIND_MAP_WRITE = 2'd1;
@@ -61,14 +62,18 @@ module qt_expander (
     localparam logic [1:0] KIND_COUNTER_READ = 2'd3;
 
     typedef struct packed {
-        logic [1:0]   kind;
-        logic [3:0]   bank;                     // one-hot
-        logic [10:0]  row;
+        logic [1:0]                 kind;
+        logic [3:0]                 bank;       // one-hot
+        logic [10:0]                row;
+        logic [PAYLOAD_ENTRIES-1:0] pointer;    // one-hot payload entry
+    } slot_t;
+
+    typedef struct packed {
         logic [5:0]   fingerprint;
         logic [10:0]  secondary_row;
         logic [15:0]  stamp;
         logic [127:0] word;
-    } slot_t;
+    } payload_t;
 
     typedef struct packed {
         logic [3:0]   bank;
@@ -118,6 +123,7 @@ module qt_expander (
     endfunction
 
     slot_t      incoming [2];
+    payload_t   incoming_payload [2];
     logic [1:0] incoming_valid;
 
     assign incoming_valid = frame_entry | frame_configuration;
@@ -125,26 +131,39 @@ module qt_expander (
     assign incoming[0].kind = item_kind(frame_entry[0], frame_data[127:124]);
     assign incoming[0].bank = 4'b0001 << frame_bank[1:0];
     assign incoming[0].row = frame_row[10:0];
-    assign incoming[0].fingerprint = frame_fingerprint[5:0];
-    assign incoming[0].secondary_row = frame_secondary_row[10:0];
-    assign incoming[0].stamp = stamp;
-    assign incoming[0].word = frame_data[127:0];
+    assign incoming[0].pointer = '0;
+    assign incoming_payload[0].fingerprint = frame_fingerprint[5:0];
+    assign incoming_payload[0].secondary_row = frame_secondary_row[10:0];
+    assign incoming_payload[0].stamp = stamp;
+    assign incoming_payload[0].word = frame_data[127:0];
 
     assign incoming[1].kind = item_kind(frame_entry[1], frame_data[255:252]);
     assign incoming[1].bank = 4'b0001 << frame_bank[3:2];
     assign incoming[1].row = frame_row[21:11];
-    assign incoming[1].fingerprint = frame_fingerprint[11:6];
-    assign incoming[1].secondary_row = frame_secondary_row[21:11];
-    assign incoming[1].stamp = second_stamp;
-    assign incoming[1].word = frame_data[255:128];
+    assign incoming[1].pointer = '0;
+    assign incoming_payload[1].fingerprint = frame_fingerprint[11:6];
+    assign incoming_payload[1].secondary_row = frame_secondary_row[21:11];
+    assign incoming_payload[1].stamp = second_stamp;
+    assign incoming_payload[1].word = frame_data[255:128];
 
     // The items are packed before they reach the window, so that where they
     // land depends on the window alone and not on the framing, which comes
     // late from the ingress.
-    slot_t item [2];
+    slot_t    item [2];
+    payload_t item_payload [2];
 
-    assign item[0] = incoming_valid[0] ? incoming[0] : incoming[1];
-    assign item[1] = incoming[1];
+    logic [PAYLOAD_ENTRIES-1:0] first_free;
+    logic [PAYLOAD_ENTRIES-1:0] second_free;
+
+    always_comb begin
+        item[0] = incoming_valid[0] ? incoming[0] : incoming[1];
+        item[1] = incoming[1];
+        item[0].pointer = first_free;
+        item[1].pointer = second_free;
+    end
+
+    assign item_payload[0] = incoming_valid[0] ? incoming_payload[0] : incoming_payload[1];
+    assign item_payload[1] = incoming_payload[1];
 
     // WINDOW STATE
 
@@ -358,16 +377,95 @@ module qt_expander (
         end
     end
 
+    // PAYLOAD STORE
+
+    // The wide fields stay in one entry from arrival to issue, and only the
+    // slots shift, each with a pointer to its entry. An entry is busy while an
+    // occupied slot points at it, so one freed by an issue is taken again from
+    // the next cycle on. Items arrive only while window_room holds, with four
+    // slots or fewer taken, so at least two entries are free for them.
+    payload_t                   payload [PAYLOAD_ENTRIES];
+    logic [PAYLOAD_ENTRIES-1:0] payload_busy;
+    logic [PAYLOAD_ENTRIES-1:0] payload_write;
+    logic [PAYLOAD_ENTRIES-1:0] payload_clk;
+
+    always_comb begin
+        payload_busy = '0;
+        for (int i = 0; i < WINDOW_SLOTS; i++) begin
+            if (occupied[i]) begin
+                payload_busy = payload_busy | window[i].pointer;
+            end
+        end
+    end
+
+    always_comb begin
+        first_free = '0;
+        second_free = '0;
+        for (int e = 0; e < PAYLOAD_ENTRIES; e++) begin
+            if (!payload_busy[e] && first_free == '0) begin
+                first_free[e] = 1'b1;
+            end else if (!payload_busy[e] && second_free == '0) begin
+                second_free[e] = 1'b1;
+            end
+        end
+    end
+
+    assign payload_write = (first_free & {PAYLOAD_ENTRIES{|incoming_valid}}) | (second_free & {PAYLOAD_ENTRIES{&incoming_valid}});
+
+    for (genvar e = 0; e < PAYLOAD_ENTRIES; e++) begin : gen_payload
+        qt_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (payload_write[e] | reset),
+            .test_enable (scan_en),
+            .gated_clk   (payload_clk[e])
+        );
+
+        payload_t held;
+
+        always_ff @(posedge payload_clk[e]) begin
+            held <= first_free[e] ? item_payload[0] : item_payload[1];
+        end
+
+        assign payload[e] = held;
+    end
+
+    // head payload for the commands
+    payload_t head_payload;
+
+    always_comb begin
+        head_payload = '0;
+        for (int e = 0; e < PAYLOAD_ENTRIES; e++) begin
+            if (window[0].pointer[e]) begin
+                head_payload = head_payload | payload[e];
+            end
+        end
+    end
+
     // LANE SELECT
 
-    lane_t       lane0_next;
-    lane_t       lane1_next;
-    logic [1:0]  lane_issue;
-    logic [11:0] bind_index_next;
+    lane_t                      lane0_next;
+    lane_t                      lane1_next;
+    logic [PAYLOAD_ENTRIES-1:0] lane0_entry;
+    logic [PAYLOAD_ENTRIES-1:0] lane1_entry;
+    logic [1:0]                 lane_issue;
+    logic [11:0]                bind_index_next;
 
     assign lane_issue[0] = replay_take | (|lane0_pick) | bind_go;
     assign lane_issue[1] = |lane1_pick;
-    assign bind_index_next = window[0].word[43:32];
+    assign bind_index_next = head_payload.word[43:32];
+
+    always_comb begin
+        lane0_entry = '0;
+        lane1_entry = '0;
+        for (int i = 0; i < PICK_SLOTS; i++) begin
+            if (lane0_pick[i]) begin
+                lane0_entry = lane0_entry | window[i].pointer;
+            end
+            if (lane1_pick[i]) begin
+                lane1_entry = lane1_entry | window[i].pointer;
+            end
+        end
+    end
 
     always_comb begin
         lane0_next = '0;
@@ -379,22 +477,28 @@ module qt_expander (
             lane0_next.word = replay_word;
         end
         if (bind_go) begin
-            lane0_next.word = {window[0].word[31:0], 96'd0};
+            lane0_next.word = {head_payload.word[31:0], 96'd0};
         end
         for (int i = 0; i < PICK_SLOTS; i++) begin
             if (lane0_pick[i]) begin
                 lane0_next.bank = lane0_next.bank | window[i].bank;
-                lane0_next.fingerprint = lane0_next.fingerprint | window[i].fingerprint;
-                lane0_next.secondary_row = lane0_next.secondary_row | window[i].secondary_row;
-                lane0_next.stamp = lane0_next.stamp | window[i].stamp;
-                lane0_next.word = lane0_next.word | window[i].word;
             end
             if (lane1_pick[i]) begin
                 lane1_next.bank = lane1_next.bank | window[i].bank;
-                lane1_next.fingerprint = lane1_next.fingerprint | window[i].fingerprint;
-                lane1_next.secondary_row = lane1_next.secondary_row | window[i].secondary_row;
-                lane1_next.stamp = lane1_next.stamp | window[i].stamp;
-                lane1_next.word = lane1_next.word | window[i].word;
+            end
+        end
+        for (int e = 0; e < PAYLOAD_ENTRIES; e++) begin
+            if (lane0_entry[e]) begin
+                lane0_next.fingerprint = lane0_next.fingerprint | payload[e].fingerprint;
+                lane0_next.secondary_row = lane0_next.secondary_row | payload[e].secondary_row;
+                lane0_next.stamp = lane0_next.stamp | payload[e].stamp;
+                lane0_next.word = lane0_next.word | payload[e].word;
+            end
+            if (lane1_entry[e]) begin
+                lane1_next.fingerprint = lane1_next.fingerprint | payload[e].fingerprint;
+                lane1_next.secondary_row = lane1_next.secondary_row | payload[e].secondary_row;
+                lane1_next.stamp = lane1_next.stamp | payload[e].stamp;
+                lane1_next.word = lane1_next.word | payload[e].word;
             end
         end
     end
@@ -478,7 +582,7 @@ module qt_expander (
 
     always_ff @(posedge clk) begin
         if (counter_read_go) begin
-            snapshot_tag <= window[0].word[15:0];
+            snapshot_tag <= head_payload.word[15:0];
         end
     end
 
@@ -561,7 +665,7 @@ module qt_expander (
     logic [10:0] row_next [4];
     logic        data_clk;
 
-    assign write_bank = window[0].word[53:52];
+    assign write_bank = head_payload.word[53:52];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -575,7 +679,7 @@ module qt_expander (
             if (map_write_go && write_bank == 2'(b)) begin
                 enable_next[b] = 1'b1;
                 write_next[b] = 1'b1;
-                row_next[b] = row_next[b] | window[0].word[50:40];
+                row_next[b] = row_next[b] | head_payload.word[50:40];
             end
             for (int i = 0; i < PICK_SLOTS; i++) begin
                 if ((lane0_pick[i] || lane1_pick[i]) && window[i].bank[b]) begin
@@ -610,7 +714,7 @@ module qt_expander (
     );
 
     always_ff @(posedge data_clk) begin
-        map_data <= sweeping ? 39'd0 : window[0].word[38:0];
+        map_data <= sweeping ? 39'd0 : head_payload.word[38:0];
     end
 
 endmodule
