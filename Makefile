@@ -269,6 +269,26 @@ xcheck:
 	    > $(BUILD_ROOT)/xcheck/xcheck.log 2>&1 || { tail -n 20 $(BUILD_ROOT)/xcheck/xcheck.log; exit 1; }
 	@grep "^xcheck: PASS" $(BUILD_ROOT)/xcheck/xcheck.log
 
+# QUERY RESET BENCH
+# The directed bench of qrst_n pulses over queries held in a slice, at the
+# qclk phases of its sign-off runs. A run passes on its last BENCH line only,
+# because the simulator exits with 0 after a failing bench too.
+QUERY_RESET_PHASES := 0 400 800
+.PHONY: query-reset
+query-reset:
+	@mkdir -p $(BUILD_ROOT)/query_reset
+	@status=0; \
+	for phase in $(QUERY_RESET_PHASES); do \
+	    log=$(BUILD_ROOT)/query_reset/phase_$$phase.log; \
+	    $(SIMULATE) --top qt_query_reset_tb $(call design_files,qt_top) $(wildcard tb/models/*.sv) \
+	        tb/qt_model.sv tests/query/qt_query_reset_tb.sv +qclk_phase_ps=$$phase > $$log 2>&1 || status=1; \
+	    grep -h -m 3 "^ERROR" $$log || true; \
+	    verdict=$$(grep -h -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
+	    echo "query reset at qclk phase $$phase ps: $${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
 # CI
 # Every check that runs on a landing; the last line counts the steps.
 .PHONY: ci
