@@ -31,6 +31,7 @@ step() {
 step top_bench signoff run signoff/qt_top.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_top_bench
 step slice_bench signoff run signoff/qt_slice.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_slice_bench
 step xcheck make xcheck
+step query_reset make query-reset
 step top_mutants signoff run signoff/qt_top.toml --only mutants -j "$jobs" --out build/signoff/ci_top_mutants
 
 # COVERAGE
