@@ -4,7 +4,10 @@ Dordogne-QT design review
 Each row is a fault that was shown on the block's plan with a concrete failing
 case, and the change that closed it. Findings 1 to 10 were found on the first
 plan. Findings 11 to 14 came from a second review of configuration order, reset
-entry and the power analysis. A finding is serious when its case breaks a
+entry and the power analysis. Finding 15 came from a third review, of the
+power changes of release 1.1 (the SRAM clock gates and the issue window's
+payload store), which worked ordinary operation, resets, scan and the
+budgets through the changed plan and found no other fault. A finding is serious when its case breaks a
 requirement or a port rule, and minor when it only blocks a later step of the
 plan.
 
@@ -158,9 +161,24 @@ plan.
        for a sixth of the SRAM current.
      - serious
      - The top's drop analysis loads each slice's supply pins with the slice's
-       whole power from its own run at the sustained workload (35.48 mW, set
-       in the top's sign-off configuration), and the M7 to M9 grid is sized
-       for it.
-     - the ``ir`` check of the top's sign-off run with that load, not run
-       yet: the first whole run of the top had the slices at the power of
-       their Liberty views, which state none
+       whole power from the slice's own sign-off run of the same build, over
+       the steady window of the sustained workload (the top's configuration
+       names no figure), and the M7 to M9 grid is sized for it.
+     - the ``ir`` check of the top's sign-off run with that load: in
+       ``make signoff`` of release 1.0 with the slices at 35.48 mW over the
+       whole workload run, and from release 1.1 on with the slice run's own
+       figure over the steady window (run record *Release 1.1: power at the
+       sustained workload*)
+   * - 15
+     - The specification gives the SRAM clock gates no reset term, while the
+       interface specification ORs each domain's reset into every clock gate.
+       With ``rst_n`` held for four cycles, a design or a checker built from
+       the interface opens all 20 SRAM gates and clocks the macros with their
+       chip enables low, where the specification clocks none of them.
+     - minor
+     - The interface specification now ORs the reset into the gates of
+       registers only, and states that the SRAM gates have no reset term and
+       what the macros see in shift mode.
+     - no test: no port shows the difference, since the read data of a macro
+       is not used in or just after reset; the four-state check (``make
+       xcheck``) runs with the gates as specified

@@ -809,4 +809,9 @@ Scan and clock gating
 In shift mode (``scan_en`` high) both clocks run at 10 ns and the chains shift.
 Clock gates are ICG cells behind ``qt_clock_gate``, with their test enable on
 ``scan_en``. Each domain's synchronized reset is ORed into the enable of every
-clock gate of that domain, so gated registers see the reset.
+clock gate of registers in that domain, so gated registers see the reset. The
+gates of the SRAM macros carry no reset term: a macro is clocked only on the
+edges at which its chip enable register is high, and that register is held
+low during reset. In shift mode every SRAM is clocked on each shift edge, with
+its enables and address following their registers, so its contents are lost
+across a scan load and the sweep after ``rst_n`` clears them.

@@ -11,7 +11,7 @@ Fix
 ---
 
 We kept the window's order logic and moved the wide fields out of the slots
-(commit 3dfcc13):
+(commit 3a0b429):
 
 * A slot now holds the kind, the primary bank and row, and a one-hot pointer
   to one of six payload entries, 23 bits in all.
@@ -44,7 +44,7 @@ lane select arrivals are from a timing run on the synthesized netlists at SS
 with ideal clocks and no wires.
 
 =====================================================  ============  ============
-figure                                                 dd36fd2       3dfcc13
+figure                                                 dd36fd2       3a0b429
 =====================================================  ============  ============
 ``u_expander`` registers                               1,574         1,610
 window registers that shift                            1,068         138

@@ -47,3 +47,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 top = "qt_slice_tb"
 files = ["tests/slice/qt_slice_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=record_timing"]
+
+# Release 1.0 drew 37.72 mW in the steady window (its baseline run: power and
+# drop alone on the release build of commit c57d538, with the window above).
+# The power goal is 85% of that.
+[[goal]]
+figure = "power_mw"
+max = 32.06
