@@ -1,0 +1,195 @@
+Release 1.1: power at the sustained workload
+=============================================
+
+Release 1.1 cuts the block's power at its sustained traffic. The figures of
+1.0 were not that power, so we first measured 1.0 again over the bench's
+steady window, then changed the RTL where the reports showed the power going,
+and rebuilt both revisions.
+
+What 1.0's figures were
+-----------------------
+
+The README and the specification of 1.0 gave 35.48 mW for a slice and
+184.2 mW for the block as power "at the sustained workload". The power check
+of that release averaged the whole workload run, 11,608 ns with the reset
+sweep, the map load and the ramp, of which the steady window that the bench
+prints (``steady_start_ns`` 8,759.7 to ``steady_end_ns`` 11,423.7, 2,664 ns)
+is under a quarter. 35.48 mW and 184.2 mW are therefore the average over the
+whole workload run, and the top's drop of 1.0 loaded each slice with that
+average.
+
+From 1.1 on, every level's ``[power]`` takes ``from_ns = "steady_start_ns"``
+and ``to_ns = "steady_end_ns"``, and the drop check runs at that power. The
+top no longer names a slice figure: each slice counts with the power of the
+slice's own sign-off run of the same build.
+
+Baseline
+--------
+
+The baseline is 1.0 in that window: ``signoff run --only power,ir`` with its
+own ``--out`` at each level, on the release build of commit c57d538 (the
+layouts of release 1.0), with the configurations of commit e3b53bb and the
+window added. The command took a slice's figure from the slice's run only
+when that run had passed whole, which a run of power and drop alone does not,
+so the first baseline runs of the tops counted the slices at nothing
+(52.45 mW). The tops' baseline runs were therefore made again with each slice
+at the 37.72 mW of the slice's baseline run, written into their power tables
+for that run alone. A third run of the top with no slice figure, beside the
+release run of the slice, counted each slice at that run's 35.48 mW (194.36
+mW in all), which showed where the figure comes from in a whole run.
+
+Power by class in the steady window, in mW. Macro power is the 5 mW and
+4 mW that the specification assigns to each state and map SRAM, the SRAM
+view's own power, and at the top the four slices. Clock, sequential and
+combinational are the standard cells, leakage included; leakage is also
+given alone.
+
+===================== ============ =========== ================ ================
+class                 slice, 1.0   top, 1.0    slice, 1.0       top, 1.0
+                      steady       steady      whole run        whole run
+===================== ============ =========== ================ ================
+macro                 32.85        179.72      32.75            170.65
+clock                 1.05         5.32        0.91             4.41
+sequential            1.70         8.77        1.09             5.36
+combinational         2.11         9.51        0.72             3.82
+total                 37.72        203.32      35.48            184.24
+leakage, of the above 0.57         0.66        0.57             0.67
+static drop, VDD      0.283%       see below   0.224%           1.294%
+===================== ============ =========== ================ ================
+
+The top's baseline in revision C is 203.34 mW, 23.62 mW of it in the top's
+own cells. The top's macro power of 179.72 mW is four slices at 37.72 mW, the
+map banks' 16 mW and 12.85 mW of the map SRAM view's own power. Its own cells
+drew 23.60 mW, against 13.59 mW over the whole run.
+
+Where the power went
+--------------------
+
+* In the slice, 12.85 mW of the 32.85 mW of macro power is the kit SRAM
+  view's own: clock-pin energy charged on every edge, whether the bank is
+  enabled or not, and leakage. The four banks' chip enables are high in about
+  a fifth of the steady cycles, one read and one write for each update.
+* The map banks' view drew 12.85 mW at the top on the same terms, with a
+  lookup on a bank in about half the cycles.
+* The top's own cells: registers 8.77 mW, the clock tree's buffers and gates
+  5.32 mW, repair buffers on long data wires 4.66 mW, other logic and
+  buffers 4.85 mW. The issue
+  window's 1,068 registers drew the most of any register group (1.29 mW).
+  The crossbar's head register feeds both bands, and its wires and those of
+  the band registers carry 3.30 mW of repair buffers.
+* The premise that most top registers are clocked while they hold did not
+  survive the register record of synthesis: 14,712 of the top's 15,838
+  registers were already behind the 99 clock gates of the RTL. The groups
+  that draw are those that load with every entry in the steady window.
+
+Changes
+-------
+
+* SRAM clock gates (commit dd36fd2). Each SRAM wrapper clocks its macro
+  through ``qt_clock_gate``, enabled by the macro's registered chip enable and
+  tested by ``scan_en``. The specification states what the banks see in
+  shift and capture, and the interface specification that these gates carry
+  no reset term.
+* Issue window payload store (commit 3a0b429, record *Top: payload store of
+  the issue window*). The window shifts only kind, bank, row and a one-hot
+  pointer, and each item's payload is written once into one of six gated
+  entries.
+* Slice clock tree (commit 827cacf). The gates stand beside the SRAM clock
+  pins at the far edge from the slice's clock pin, and the tree builder
+  balanced their extra stage by delaying register branches: with the bound
+  of 25 ps the mean insertion rose from 188 to 200 ps at SS with 28.1 ps of
+  skew, over the 25 ps budget, and with a bound of 20 ps to 223 ps. The top,
+  which matches the slice's insertion on every path, then lost its ``in_``
+  window (+4.3 ps setup, +0.4 ps hold at the ECO stage). The slice tree now
+  takes the fastest buffers, as the top's does, with a bound of 20 ps: 167 ps
+  mean and 21.5 ps of skew. The slice's routed hold repair keeps 6 ps, where
+  2 ps left +3.6 ps, below what flat timing needs.
+* Outline. The slice's floorplan computed its outline from the cells, and the
+  new RTL moved it by one site column. The outline of the freeze is now fixed
+  in the settings, and the floorplan stops when the cells would need a core
+  more than 2% off it (seen to fail with a tolerance of 0.0001).
+* Placement check. The layout target checks of both levels find each SRAM's
+  gate through the clock buffers and hold it within 10 um of the clock pin;
+  the gates stand 3 to 6 um from their pins in the slice. With a reach of
+  0.5 um the check failed on all four slice banks.
+
+Results
+-------
+
+Power alone, on a build of the RTL of commit 3a0b429 with the flow of this
+release (slice: ``--only power,ir``; top: ``--only power``, with the slices
+counted at the slice run's figure by hand, since that slice run did not pass
+whole):
+
+===================== ============ ============ ============ ============
+class                 slice, 1.0   slice, 1.1   top, 1.0     top, 1.1
+===================== ============ ============ ============ ============
+macro                 32.85        22.54        179.72       131.22
+clock                 1.05         0.97         5.32         5.47
+sequential            1.70         1.70         8.77         8.44
+combinational         2.11         2.00         9.51         10.17
+total                 37.72        27.21        203.32       155.30
+top's own cells                                 23.60        24.09
+===================== ============ ============ ============ ============
+
+* The slice draws 72.1% of its baseline, against the goal of 85%. Its SRAM
+  view fell from 12.85 to 2.54 mW.
+* The top draws 76.4%, against 85%: four slices at 27.21 mW, the map banks'
+  16 mW and their view's 6.39 mW (12.85 before).
+* The top's own cells draw 102% of their baseline, against the goal of 80%.
+  This goal is missed and stays open in ``signoff/pending``.
+
+The SRAM saving rests on the kit's SRAM view, whose clock energy is charged
+on every edge of the clock pin. On a compiled SRAM it depends on the macro's
+standby clock current, which a datasheet must give. The standard-cell
+figures rest on the kit's cell views and are the part a chip team can count
+on; here they did not fall.
+
+The top's own cells
+-------------------
+
+The window's payload store took 0.28 mW off the expander's registers and
+0.13 mW off its clock branches, and its pointer select added 0.18 mW of
+logic. The root of the clock tree drew 0.21 mW more and the repair buffers
+0.36 mW more, after the new trees and placement. The rest of the top's own
+power is data that moves with every entry of the steady workload: the
+crossbar head and band registers and their 3.3 mW of repair buffers on wires
+that cross the die to both bands, the pipeline registers of the expander,
+map and egress, which load with each entry, and the ungated clock trunk. A
+clock gate saves nothing on a register that loads in most cycles, so the
+goal needs fewer or shorter data wires (for example a head register for each
+band, or bands nearer the crossbar's head) rather than more gates. Only one
+such attempt was made in this release, so the miss is listed with its cause
+and is not yet the end of the item.
+
+Timing
+------
+
+Stage reports of the flow, in ps; the 1.0 column is the release build.
+
+======================================= ============== ==============
+figure                                  1.0            1.1
+======================================= ============== ==============
+slice, routed, SS setup / FF hold       +134.5 / +7.9  +114.2 / +10.0
+slice clock, mean insertion at SS       188.1          166.7
+slice clock, spread at SS               17.4           21.5
+top, ECO stage, SS setup / FF hold      +32.2 / +8.7   +13.8 / +8.6
+revision C, ECO stage, SS setup / FF    +15.3 / +8.7   +12.5 / +8.6
+hold
+revision C, ``out_ready`` at SS         +15.3          +70.0
+======================================= ============== ==============
+
+The top's setup margin fell by 18 ps. Its worst paths are the ``in_`` ports
+(``in_data[0]`` and ``in_data[128]`` into ``u_ingress.boundary_beat``, +13.8
+ps at SS), whose window is set by the 5% derates on 440 ps of clock latency
+and by the hold cells that FF needs (run record *Top: slice pin edge, fast
+clock tree and the ECO stage*). The hold margin kept its 1.0 figure.
+
+Not checked here
+----------------
+
+* The sign-off figures of this release come from the whole run below, not
+  from these stage reports.
+* Power and drop rest on the kit's typical-only SRAM views and on the 5 mW
+  and 4 mW that the specification assigns, so they are estimates.
+* No glitch power: the activity comes from a run without cell delays.
