@@ -219,7 +219,18 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0 (DRC and LVS clean); drop 0.22%, 1.29%, 1.29% VDD
      - 3,126; 9,116; 9,143
 
-Records: Top: payload store of the issue window, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
+   * - Release 1.1: SRAM clock gates, slice tree of the fastest buffers, window payload store
+     - 86eae93
+     - ``qt_slice``, ``qt_top``, ``qt_top_eco``
+     - routed; ECO stages
+     - +114.2; +13.8; +12.5
+     - 0; 0; 0
+     - +10.0; +8.6; +8.6
+     - 0
+     - not run by sign-off here; flat timing +16.1 and +17.0 at SS
+     - not recorded
+
+Records: Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
 the ECO stage (each in this folder). The slice routing figures are from
