@@ -538,6 +538,29 @@ Both levels' figures come from one ``make signoff`` on a clean checkout of
 commit 38c3225, in which the top's analysis loads each slice with the slice's
 35.48 mW (record in ``runs/``). Revision C's top reads the same drop.
 
+Power is judged over the steady window of the bench's sustained workload
+(``steady_start_ns`` to ``steady_end_ns``, 2,664 ns), which leaves out the
+reset sweep, the map load and the ramp. Release 1.1 holds each level to 85% of
+what release 1.0 drew in that window, and the top's own cells (its power less
+that of the slices and map banks) to 80%:
+
+============================ ============ ============ ============
+figure                       1.0          goal         basis
+============================ ============ ============ ============
+slice                        37.72 mW     32.06 mW     85%
+top, revision B              203.32 mW    172.82 mW    85%
+top's own cells, revision B  23.60 mW     18.88 mW     80%
+top, revision C              203.34 mW    172.84 mW    85%
+top's own cells, revision C  23.62 mW     18.89 mW     80%
+============================ ============ ============ ============
+
+Most of a slice's power is its SRAMs: the 5 mW that we assign to each, and
+the kit view's own clock energy, which the view charges on every clock edge.
+The SRAM clock gates clock a state bank in about a fifth of the steady cycles
+and a map bank in about half, so the view's share falls by that much. This
+saving rests on the kit view; on a compiled SRAM it depends on the macro's
+standby clock current.
+
 Macro power is taken as 5 mW for each 256x128 SRAM and 4 mW for each 2048x39
 SRAM. The drop analysis of the top must load the M6 supply pins of each slice
 with the whole slice power, its four SRAMs plus its cells at the sustained
