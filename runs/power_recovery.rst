@@ -156,11 +156,15 @@ power is data that moves with every entry of the steady workload: the
 crossbar head and band registers and their 3.3 mW of repair buffers on wires
 that cross the die to both bands, the pipeline registers of the expander,
 map and egress, which load with each entry, and the ungated clock trunk. A
-clock gate saves nothing on a register that loads in most cycles, so the
-goal needs fewer or shorter data wires (for example a head register for each
-band, or bands nearer the crossbar's head) rather than more gates. Only one
-such attempt was made in this release, so the miss is listed with its cause
-and is not yet the end of the item.
+clock gate saves nothing on a register that loads in most cycles. The bound
+on what more gating could give is small: the 1,094 top registers that no gate
+serves drew 1.90 mW in the steady window of this build (0.61 mW of it the
+ingress boundary registers, which load every cycle), against a gap of
+5.21 mW to the goal, and the 14,748 gated registers 6.55 mW while they load
+with the entries. The goal therefore needs fewer or shorter data wires (for
+example a head register for each band, or bands nearer the crossbar's head)
+rather than more gates. Only one attempt was made in this release, so the
+miss is listed with its cause and is not yet the end of the item.
 
 Timing
 ------
