@@ -164,8 +164,16 @@ report_check slices [expr {[llength $slices] == 4 && ![llength $misplaced]}] \
 
 # SRAM CLOCK GATES
 # Each SRAM is clocked through its own gate, which stands beside its clock
-# pin so that the gated net stays short.
+# pin so that the gated net stays short. The clock tree stage places the
+# gates by their sinks; after global placement one of the slice's gates stood
+# 21 um from its pin, so the check holds the gate's place only from the tree
+# on, and at placement only that the gate is there.
 source scripts/sram_gates.tcl
+set reach_text "gates within $sram_gate_reach um of the clock pin"
+if {$stage eq "place"} {
+    set sram_gate_reach 1000.0
+    set reach_text "each with its gate, whose place is not held before the tree"
+}
 set map_banks {}
 foreach inst $macros {
     if {[[$inst getMaster] getName] ne "qt_slice"} {
@@ -174,7 +182,7 @@ foreach inst $macros {
 }
 set gate_faults [sram_gate_faults $map_banks $sram_gate_reach]
 report_check sram_gates [expr {[llength $map_banks] == 4 && ![llength $gate_faults]}] \
-    "[llength $map_banks] SRAMs, gates within $sram_gate_reach um of the clock pin, [llength $gate_faults] faults [lrange $gate_faults 0 2]"
+    "[llength $map_banks] SRAMs, $reach_text, [llength $gate_faults] faults [lrange $gate_faults 0 2]"
 
 # THRESHOLD VOLTAGE
 # The top's own cells, without taps and fillers, which hold no logic. The
