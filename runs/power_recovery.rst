@@ -109,9 +109,13 @@ Changes
   in the settings, and the floorplan stops when the cells would need a core
   more than 2% off it (seen to fail with a tolerance of 0.0001).
 * Placement check. The layout target checks of both levels find each SRAM's
-  gate through the clock buffers and hold it within 10 um of the clock pin;
-  the gates stand 3 to 6 um from their pins in the slice. With a reach of
-  0.5 um the check failed on all four slice banks.
+  gate through the clock buffers and hold it within 10 um of the clock pin.
+  The tree builder places the gates by their sinks: in the routed slice they
+  stand 3.2 to 4.8 um from their pins and at the top 4.0 to 5.1 um, while
+  after global placement one slice gate stood 21 um away, which failed the
+  first CI run of the placement check. The check therefore holds the place
+  from the clock tree on, and at placement only that each SRAM has its gate.
+  With a reach of 0.5 um it failed on all four slice banks.
 
 Results
 -------
