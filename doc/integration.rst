@@ -197,15 +197,17 @@ Clocks and resets
 -----------------
 
 The clock insertion delay is the mean arrival at the block's registers, from
-the layout target checks of ``make signoff`` on a clean checkout of commit
-80a6363. The timing models carry it in their arcs.
+the layout target checks of the record run of release 1.1 (``make signoff``
+on a clean checkout of commit e8f8d7b); release 1.0 had 449, 358 and 310 ps
+on ``clk`` and 328, 269 and 239 ps on ``qclk``. The timing models carry it in
+their arcs.
 
 ========== ========== ====== ====================================== ==========
 pin        functional shift  insertion delay (SS, TT, FF)           minimum
                                                                     reset
 ========== ========== ====== ====================================== ==========
-``clk``    888.889 ps 10 ns  449, 358, 310 ps
-``qclk``   1250 ps    10 ns  328, 269, 239 ps
+``clk``    888.889 ps 10 ns  440, 350, 302 ps
+``qclk``   1250 ps    10 ns  369, 301, 265 ps
 ``rst_n``  async      async                                         4 ``clk``
                                                                     cycles
 ``qrst_n`` async      async                                         4 ``qclk``
@@ -235,16 +237,23 @@ chains    registers     clock        length (registers)
 2, 3      ``u_slice1``  ``clk``      2,167 each
 4, 5      ``u_slice2``  ``clk``      2,167 each
 6, 7      ``u_slice3``  ``clk``      2,167 each
-8, 9      top           ``clk``      5,170 each
-10        top           ``clk``      5,171
+8, 9      top           ``clk``      5,182 each
+10        top           ``clk``      5,183
 11        top           ``qclk``     295
 ========= ============= ============ =========================
 
-The lengths are those of the routed netlists of commit 80a6363, where each
+The lengths are those of the routed netlists of release 1.1 (commit e8f8d7b;
+release 1.0 had 5,170, 5,170 and 5,171 on chains 8 to 10), where each
 chain runs through one clock leaf's registers before it moves to the next. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has an inverted output only,
 so every register of a chain inverts the bit that it shifts, and a bit leaves a
 chain of odd length inverted.
+
+Every SRAM is clocked through its own clock gate, which ``scan_en`` opens.
+In shift mode each macro is therefore clocked on every shift edge, with its
+chip enable, write enable and address following their registers as the
+chains shift, so the SRAM contents are lost across a scan load. The sweep
+after ``rst_n`` clears them again.
 
 Supply and bumps
 ----------------
