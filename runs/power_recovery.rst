@@ -54,7 +54,8 @@ sequential            1.70         8.77        1.09             5.36
 combinational         2.11         9.51        0.72             3.82
 total                 37.72        203.32      35.48            184.24
 leakage, of the above 0.57         0.66        0.57             0.67
-static drop, VDD      0.283%       see below   0.224%           1.294%
+static drop, VDD      0.225%       1.603%      0.224%           1.294%
+static drop, VSS      0.283%       1.289%      0.218%           1.173%
 ===================== ============ =========== ================ ================
 
 The top's baseline in revision C is 203.34 mW, 23.62 mW of it in the top's
@@ -77,10 +78,10 @@ Where the power went
   window's 1,068 registers drew the most of any register group (1.29 mW).
   The crossbar's head register feeds both bands, and its wires and those of
   the band registers carry 3.30 mW of repair buffers.
-* The premise that most top registers are clocked while they hold did not
-  survive the register record of synthesis: 14,712 of the top's 15,838
-  registers were already behind the 99 clock gates of the RTL. The groups
-  that draw are those that load with every entry in the steady window.
+* Most top registers were already behind clock gates: the register record
+  of synthesis shows 14,712 of the top's 15,838 registers behind the 99
+  clock gates of the RTL. The groups that draw are those that load with
+  every entry in the steady window.
 
 Changes
 -------
