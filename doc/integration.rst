@@ -334,6 +334,13 @@ bit left set after a series is removed costs only replays.
 Status and open items
 ---------------------
 
+Release 1.1 changes the RTL for power (SRAM clock gates and the issue
+window's payload store) and is not released yet: its record run is made, its
+release run and its hand-off views are not. The views in ``build/handoff`` of
+a build of release 1.0 (commit e3b53bb) are those that the table below
+describes. The pin orders, port budgets and outline of 1.1 are those of 1.0.
+
+
 ========================================= =====================================
 item                                      status
 ========================================= =====================================
