@@ -421,3 +421,43 @@ with every record credit returned at once. The slice alone ran out of queue
 credit for 2 or 3 cycles in 12 of the orders. The interface states the peak
 rate only at the top's ports, where the crossbar and the ingress absorb this,
 so it is no slice rule and the trial is not part of the bench.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 moved the draw. In the record run of release 1.1
+(``make signoff`` at commit e8f8d7b) the top caught 28 of 30 and 19 of 20,
+with top 4 and 18 as before and a new control survivor:
+
+.. code-block:: text
+
+   survivor 108 (control): rtl/qt_counters.sv:160: u_counters.capture stuck
+   at 1 in 'word_chunk[k] <= fold_sum[k][7:0]', in the logic of
+   u_counters.gen_held[3].word_chunk
+
+Counter 3 is ``replays``. Its held copy is clocked once at the snapshot and
+three more times while the carries fold, and the mutant makes the last of
+these loads take the live count instead of the folded one. The live count
+then holds the replays counted up to three cycles after the snapshot, so the
+mutant shows only if a replay reaches the counters in those three cycles. None
+can:
+
+* The ingress holds every word behind a counter read until the cycle after
+  the read goes, so the first entry behind it is picked two cycles later, and
+  its replay reaches the counters four cycles after the snapshot, one cycle
+  after the last load.
+* The read waits for the lookups to settle, four cycles without issue and a
+  drained crossbar, so the last replay ahead of it lands nine or more cycles
+  before the snapshot.
+* A reset during the fold clears the pending reply, so no reply carries the
+  loaded value.
+
+We checked this with a directed trial bench (every entry made to replay by
+map writes, 12 counter reads each followed at once by a quote of 28 to 32
+entries, in both words of a beat, 13 reads and 130 reply words checked
+exactly): it printed the same ``BENCH PASS`` on the design and on a scratch
+copy with the mutant applied by hand, and a trace of that copy showed the
+first replay after each read four or five cycles after it. The mutant is
+therefore held equivalent at the ports by reasoning and by that trial, not by
+a proof; the trial bench is not part of the project, since it catches nothing
+that the bench does not.
