@@ -194,6 +194,61 @@ ps at SS), whose window is set by the 5% derates on 440 ps of clock latency
 and by the hold cells that FF needs (run record *Top: slice pin edge, fast
 clock tree and the ECO stage*). The hold margin kept its 1.0 figure.
 
+Record run at commit e8f8d7b
+----------------------------
+
+``make signoff SIGNOFF_JOBS=12 RECORD=--record`` ran on a clean checkout of
+commit e8f8d7b with an empty build folder. Its build equals the one above,
+file for file (the DEFs and netlists of both levels have the same md5). The
+slice signed off; the top did not, and we stopped the run before revision C.
+
+.. code-block:: text
+
+   SIGNOFF PASS qt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL qt_top (not signed off): 27 passed; failed: ir, drc; open: goals; not applicable: frozen, antenna, rebuilt, record
+   FAIL  ir  1 of 2 items passed
+           fail drop/VDD: 2.0246 % (at most 2), 14.2 mV at clkbuf_4_1_0_clk (110.43, 51.57)
+   ERROR drc 2 of 3 items passed
+           error run: ... Write error on file: .../drc//window245.gds (errno=28) ...
+
+* DRC. The disk filled while a CI trial ran beside the run, and the DRC
+  check could not write a window. We freed space and ran the top's DRC alone
+  on the same build: ``PASS drc 3 of 3 items passed``. This is a fault of the
+  machine, not of the layout, but the run's verdict stands as it was.
+* Drop. The worst ``VDD`` point is a trunk clock buffer (BUFx12f, 24 uW) at
+  the start of a band row beside the east map banks. The row starts in the
+  gap between two M5 straps (the one at x 109.57 um lies in the bank's
+  halo, west of the row), so the buffer's current runs 4.5 um along the M1
+  and M2 rails to the strap at 114.97 um. Release 1.0 had another trunk
+  buffer on the same spot, at 11.2 mV (1.603%) in the steady window; the
+  rest of the top stays under 9.6 mV. The sum with the slice's 0.190% is
+  2.21%, within the 3% of the requirements, but the top's own 2% share is
+  exceeded. The fix halves the top's M5 strap pitch to 2.7 um, as the slice
+  has it, so that no rail end is more than 2.7 um from a via (commit of
+  this change and its check below).
+
+Figures of the run, before the fix:
+
+======================= ============== ============== =================
+figure                  ``qt_slice``   ``qt_top``     1.0 (slice; top)
+======================= ============== ============== =================
+setup slack, SS         +118.1 ps      +13.4 ps       +140.3; +30.7 ps
+hold slack, FF          +9.1 ps        +8.2 ps        +7.5; +8.3 ps
+power, steady window    27.21 mW       155.30 mW      37.72; 203.32 mW
+top's own cells                        24.09 mW       23.60 mW
+static drop, VDD        0.190%         2.025%         0.225%; 1.603%
+static drop, VSS        0.290%         1.646%         0.283%; 1.289%
+mutants, all; control   28/30; 19/20   28/30; 19/20   28/30, 19/20; 28/30, 20/20
+coverage, lines         100%           99.8%          100%; 99.8%
+cells at synthesis      14,955         38,397         14,951; 38,888
+======================= ============== ============== =================
+
+The top's new control survivor is recorded in *Bench: mutant survivors and
+two review corners*. The run wrote ``runs/signoff.csv`` in its checkout; we
+did not keep it, because the top of that run does not sign off and the grid
+fix changes its layout. The record of release 1.0 stays in that file until a
+record run of 1.1 passes.
+
 Not checked here
 ----------------
 
