@@ -23,13 +23,16 @@ set pin_corner_margin 4.0       ;# um kept free of pins at each die corner
 
 # POWER GRID
 set rail_width 0.018
-# A row that starts in a macro's halo meets its first M5 strap up to one
-# pitch away, and its M1 and M2 rails (70 and 46 ohm/um) carry the current of
-# the cells at its end that far. At 5.4 um a trunk clock buffer at the start
-# of a band row beside the east map banks was 4.5 um from its via and 14.2 mV
-# down, over the top's 2%; at 2.7 um no rail end is more than 2.7 um from one,
-# as in the slice.
-set strap_m5 {width 0.120 spacing 0.072 pitch 2.700 offset 0.300}
+set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+# A row that starts at a map bank's halo meets its first M5 strap up to 5.4 um
+# away, and its M1 and M2 rails (70 and 46 ohm/um) carry the current of the
+# cells at its end that far: a trunk clock buffer at such a row start beside
+# the east map banks was 4.5 um from its via and 2.025% down on VDD, over the
+# top's 2%. A pair of straps therefore stands just inside each row end at the
+# banks. Halving the pitch everywhere instead moved the clock trunks' routes
+# and the skew at FF to 30.4 ps, over its budget.
+set row_end_strap_inset 0.3     ;# um from the halo edge to the pair
+set row_end_strap_span 0.312    ;# um that a pair of M5 straps covers
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.800 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.288 pitch 10.800 offset 2.000}
 # Fed at bumps 61 um apart for each rail, M8 and M9 at a 21.6 um pitch left

@@ -27,6 +27,20 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap M5 $strap_m5
 strap M6 $strap_m6
+
+# ROW ENDS AT THE MAP BANKS
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
+    set box [$inst getBBox]
+    set east_end [expr {[$box xMax] / double($dbu) + $bank_halo + $row_end_strap_inset}]
+    set west_end [expr {[$box xMin] / double($dbu) - $bank_halo - $row_end_strap_inset - $row_end_strap_span}]
+    foreach x [list $east_end $west_end] {
+        add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+            -pitch 1000.0 -offset [expr {$x - $core_x}] -number_of_straps 2
+    }
+}
 strap M7 $strap_m7
 strap M8 $strap_m8
 strap M9 $strap_m9
