@@ -223,9 +223,16 @@ slice signed off; the top did not, and we stopped the run before revision C.
   buffer on the same spot, at 11.2 mV (1.603%) in the steady window; the
   rest of the top stays under 9.6 mV. The sum with the slice's 0.190% is
   2.21%, within the 3% of the requirements, but the top's own 2% share is
-  exceeded. The fix halves the top's M5 strap pitch to 2.7 um, as the slice
-  has it, so that no rail end is more than 2.7 um from a via (commit of
-  this change and its check below).
+  exceeded.
+
+We tried two fixes. Halving the top's M5 strap pitch to 2.7 um, as the slice
+has it (commit feed8cc), puts every rail end within 2.7 um of a via, but it
+moved the clock trunks' routes: the skew over the top's registers rose to
+29.0 ps at SS and 30.4 ps at FF, over the 30 ps budget of the layout
+targets. The fix that stays (commit bd97294) keeps the 5.4 um pitch and puts
+one pair of M5 straps just inside each row end at the map banks' halos,
+0.3 um from the halo edge, where the rows of the bands and the logic column
+start or stop. The skew is then 27.2, 23.3 and 25.1 ps at SS, TT and FF.
 
 Figures of the run, before the fix:
 
