@@ -197,17 +197,16 @@ Clocks and resets
 -----------------
 
 The clock insertion delay is the mean arrival at the block's registers, from
-the layout target checks of the record run of release 1.1 (``make signoff``
-on a clean checkout of commit e8f8d7b); release 1.0 had 449, 358 and 310 ps
-on ``clk`` and 328, 269 and 239 ps on ``qclk``. The timing models carry it in
-their arcs.
+the layout target checks on the build of commit bd97294 (release 1.1, not yet
+released); release 1.0 had 449, 358 and 310 ps on ``clk`` and 328, 269 and
+239 ps on ``qclk``. The timing models carry it in their arcs.
 
 ========== ========== ====== ====================================== ==========
 pin        functional shift  insertion delay (SS, TT, FF)           minimum
                                                                     reset
 ========== ========== ====== ====================================== ==========
-``clk``    888.889 ps 10 ns  440, 350, 302 ps
-``qclk``   1250 ps    10 ns  369, 301, 265 ps
+``clk``    888.889 ps 10 ns  440, 349, 302 ps
+``qclk``   1250 ps    10 ns  370, 302, 266 ps
 ``rst_n``  async      async                                         4 ``clk``
                                                                     cycles
 ``qrst_n`` async      async                                         4 ``qclk``
@@ -242,7 +241,7 @@ chains    registers     clock        length (registers)
 11        top           ``qclk``     295
 ========= ============= ============ =========================
 
-The lengths are those of the routed netlists of release 1.1 (commit e8f8d7b;
+The lengths are those of the routed netlists of release 1.1 (commit bd97294;
 release 1.0 had 5,170, 5,170 and 5,171 on chains 8 to 10), where each
 chain runs through one clock leaf's registers before it moves to the next. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has an inverted output only,
