@@ -250,6 +250,37 @@ coverage, lines         100%           99.8%          100%; 99.8%
 cells at synthesis      14,955         38,397         14,951; 38,888
 ======================= ============== ============== =================
 
+Checks of the fixed top
+-----------------------
+
+On the build of commit bd97294 we ran the sign-off command on some checks
+alone, each with its own ``--out``, and the project's own checks. For power
+and drop the slices were loaded with the 27.21 mW of the slice's record run,
+written into a copy of the tops' configurations for those runs: the command
+takes a slice's figure by itself only from a slice run that passed whole on
+the same GDS, and the slice's GDS of this build, though built from the same
+sources, is a new file.
+
+======================================= ================== ==================
+figure                                  record run,        fixed top,
+                                        e8f8d7b            bd97294
+======================================= ================== ==================
+top power, steady window                155.30 mW          155.34 mW
+top's own cells                         24.09 mW           24.12 mW
+static drop, VDD                        2.025% (fails 2%)  1.148%
+static drop, VSS                        1.646%             1.152%
+setup slack at SS, hold slack at FF     +13.4, +8.2 ps     +13.2, +8.2 ps
+flat timing, setup at SS, hold at FF    +16.1, +8.3 ps     +17.9, +8.7 ps
+skew over the top's registers, SS/TT/FF 28.7/25.4/26.9 ps  27.2/23.3/25.1 ps
+======================================= ================== ==================
+
+The setup and hold figures of bd97294 are the worst paths in the reports of
+the command's timing run (``--only slack,electrical,clocks,routing,grid``).
+The LVS of the fixed top passed in a run of its own; its DRC, the record of
+its whole run and revision C's whole run are not made. The layout targets,
+scan shift, equivalence proofs, register comparison and flat timing of both
+revisions passed on this build.
+
 The top's new control survivor is recorded in *Bench: mutant survivors and
 two review corners*. The run wrote ``runs/signoff.csv`` in its checkout; we
 did not keep it, because the top of that run does not sign off and the grid
