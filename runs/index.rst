@@ -230,6 +230,28 @@ wires are estimates. Area is the standard-cell area without the macros.
      - not run by sign-off here; flat timing +16.1 and +17.0 at SS
      - not recorded
 
+   * - Release 1.1, record run: make signoff from a clean checkout (stopped before revision C)
+     - e8f8d7b
+     - ``qt_slice``, ``qt_top``
+     - sign-off
+     - +118.1; +13.4
+     - 0; 0
+     - +9.1; +8.2
+     - 0
+     - slice clean; top VDD drop 2.025% over its 2%, DRC not run (disk full), DRC alone clean
+     - 3,117; 9,164
+
+   * - Release 1.1: M5 straps at the row ends beside the map banks
+     - bd97294
+     - ``qt_top``, ``qt_top_eco``
+     - routed, sign-off checks alone
+     - +13.2; +11.0 (ECO stage)
+     - 0; 0
+     - +8.2; +8.7 (ECO stage)
+     - 0
+     - drop 1.148% VDD, 1.152% VSS; LVS clean; DRC not run
+     - not recorded
+
 Records: Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
