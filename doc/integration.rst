@@ -278,15 +278,18 @@ the top.
 ======== ====== ====================== ========================================
 level    share  drop, VDD and VSS      run
 ======== ====== ====================== ========================================
-slice    1%     0.224% and 0.218%      ``make signoff`` at commit 38c3225
-top      2%     1.294% and 1.173%      same run, both revisions
-block    3%     1.518% and 1.391%      sum of the two rows, an upper bound
+slice    1%     0.190% and 0.290%      record run of release 1.1 at e8f8d7b
+top      2%     1.148% and 1.152%      drop alone on the layout of bd97294
+block    3%     1.338% and 1.442%      sum of the two rows, an upper bound
 ======== ====== ====================== ========================================
 
-The top's analysis loads each slice with its whole power at the sustained
-workload (35.48 mW, the slice's power in the same run), so the top's figure
-covers the slice current through the M7 to M9 grid. The worst points of the top lie over the slices (``u_slice0``
-for ``VDD`` and ``u_slice2`` for ``VSS``).
+These figures are of release 1.1 over the steady window of the sustained
+workload, which is not released yet; release 1.0 read 0.224% and 0.218% in
+the slice and 1.294% and 1.173% at the top, over the whole workload run. The
+top's analysis loads each slice with its whole power (27.21 mW, the slice's
+power in its record run), so the top's figure covers the slice current
+through the M7 to M9 grid. The worst points of the top lie in the logic
+column between the map banks (``VDD``) and in the west strip (``VSS``).
 
 Typical-only SRAM views
 -----------------------
@@ -299,9 +302,11 @@ therefore rest on that view and are estimates:
 * slack of every path that starts or ends at an SRAM pin, at both levels and
   in every model that contains such a path
 * the SRAM power, which is taken as 5 mW for each 256x128 and 4 mW for each
-  2048x39 macro (96 mW for the 20 macros), and with it the power of 184.1 mW
-  for the block (the top's whole run at commit 009e6b3) and 35.48 mW for a
-  slice (the slice's run in ``make signoff`` at commit 80a6363)
+  2048x39 macro (96 mW for the 20 macros), and with it the power of
+  155.3 mW for the block and 27.21 mW for a slice over the steady window of
+  release 1.1 (1.0 gave 184.1 mW and 35.48 mW, averaged over the whole
+  workload run), and the saving of the SRAM clock gates, which rests on the
+  view charging clock energy on every edge
 * the static drop of both levels, which follows from that power
 
 Loading the map
