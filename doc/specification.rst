@@ -523,20 +523,23 @@ lies over a slice, already carries the slice's share of the top grid, and the
 slice's own drop comes on top of it. The sum is an upper bound, since the two
 worst points need not lie over each other.
 
-======= ======= ================= ================= ======================
+======= ======= ================= ================= ===========================
 rail    level   share             drop              run
-======= ======= ================= ================= ======================
-VDD     slice   1%                0.224%            make signoff, 38c3225
-VDD     top     2%                1.294%            make signoff, 38c3225
-VDD     block   3%                1.518%            sum
-VSS     slice   1%                0.218%            make signoff, 38c3225
-VSS     top     2%                1.173%            make signoff, 38c3225
-VSS     block   3%                1.391%            sum
-======= ======= ================= ================= ======================
+======= ======= ================= ================= ===========================
+VDD     slice   1%                0.190%            record run of 1.1, e8f8d7b
+VDD     top     2%                1.148%            drop alone, bd97294
+VDD     block   3%                1.338%            sum
+VSS     slice   1%                0.290%            record run of 1.1, e8f8d7b
+VSS     top     2%                1.152%            drop alone, bd97294
+VSS     block   3%                1.442%            sum
+======= ======= ================= ================= ===========================
 
-Both levels' figures come from one ``make signoff`` on a clean checkout of
-commit 38c3225, in which the top's analysis loads each slice with the slice's
-35.48 mW (record in ``runs/``). Revision C's top reads the same drop.
+The figures are over the steady window of the sustained workload, with each
+slice loaded at its own 27.21 mW (records in ``runs/``). Release 1.0 read
+1.518% and 1.391% for the block over the whole workload run. A row of cells
+that starts at a map bank's halo has its first M5 strap up to one pitch
+away, and its rails then carry the current of its end cells that far, so a
+pair of M5 straps stands just inside each row end at the banks.
 
 Power is judged over the steady window of the bench's sustained workload
 (``steady_start_ns`` to ``steady_end_ns``, 2,664 ns), which leaves out the
