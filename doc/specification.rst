@@ -518,9 +518,9 @@ slice supply pins, and M8 and M9 meshes fed at the bump sites.
 
 The static drop of 3% per rail is shared between the levels, because their
 drops add: 1% inside a slice and 2% at the top. The top's analysis loads each
-slice's supply pins with the slice's whole current, so its worst point, which
-lies over a slice, already carries the slice's share of the top grid, and the
-slice's own drop comes on top of it. The sum is an upper bound, since the two
+slice's supply pins with the slice's whole current, so its figure already
+carries the slice's share of the top grid, and the slice's own drop comes on
+top of it. The sum is an upper bound, since the two
 worst points need not lie over each other.
 
 ======= ======= ================= ================= ===========================
