@@ -98,7 +98,7 @@ setup slack, SS                 +140.3 ps         +30.7 ps          +16.6 ps
 hold slack, FF                  +7.5 ps           +8.3 ps           +8.3 ps
 cells at synthesis              14,951            38,888            same netlist
 cell area (without macros)      3,126 um2         9,116 um2         9,143 um2
-power, sustained workload       35.48 mW          184.2 mW          184.2 mW
+power, whole workload run       35.48 mW          184.2 mW          184.2 mW
 static drop, VDD                0.224%            1.294%            1.294%
 static drop, VSS                0.218%            1.173%            1.173%
 mutants, all and control        28/30, 19/20      28/30, 20/20      28/30, 20/20

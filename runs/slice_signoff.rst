@@ -105,7 +105,7 @@ figure                          second run        this run
 setup slack, SS                 +90.7 ps          +140.3 ps
 hold slack, FF                  +7.4 ps           +7.5 ps
 cell area (without SRAMs)       3,268 um2         3,126 um2
-power, sustained workload       35.44 mW          35.48 mW
+power, whole workload run       35.44 mW          35.48 mW
 drop, VDD and VSS               0.22% and 0.16%   0.22% and 0.22%
 die area (goal 15,994.0 to .3)  15,994.1 um2      15,994.1 um2
 mutants, all and control        27/30, 16/20      27/30, 16/20

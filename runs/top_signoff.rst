@@ -190,7 +190,7 @@ setup slack, SS                 +28.1 ps          +30.7 ps
 hold slack, FF                  +6.9 ps           +8.3 ps
 cell area (without macros)      9,651 um2         9,116 um2
 cells at synthesis              37,779            38,888
-power, sustained workload       184.0 mW          184.1 mW
+power, whole workload run       184.0 mW          184.1 mW
 drop, VDD and VSS               1.29% and 1.17%   1.29% and 1.17%
 port skew, clk at SS            not recorded      7.0 ps (limit 44.4)
 mutants, all and control        28/30, 20/20      28/30, 20/20
