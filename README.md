@@ -18,67 +18,80 @@ to the north edge by ECO.
 
 ## Status
 
-Release 1.0 is the commit that brings this README. Its layouts,
-constraints and sign-off configurations are those of commit 38c3225; the
-later commits change the equivalence recipe (the checker's job, not any
-layout), records, documents and the open items of `signoff/pending`. The RTL
-is frozen at commit 2b4f7df.
-
 Both revisions are built from one RTL. Revision B is the base, placed and
 routed from the sources; revision C is an ECO of the base's routed database
 that moves the `q_` pins to the north edge and tightens the egress budget to
-52%. Two runs of `make signoff` from a clean checkout with an empty build
-folder sign them off (`runs/release_signoff.rst`):
+52%.
 
-* Release run, `make signoff SIGNOFF_JOBS=12 RELEASE=--release` at commit
-  c57d538: SIGNOFF PASS under the release bars at `qt_slice` (29 checks),
-  `qt_top` (30) and `qt_top_eco` (31), with every recorded figure within 2%
-  of the record and the slice run judging the GDS that both tops read. The
-  project's own checks all passed in it: scan shift of both levels, the
-  four-state check, flat timing, the layout targets, and revision C's
-  register locations, equivalence proof, flat timing, layout targets and scan
-  shift. `make` ended with exit 0 after 222 minutes. `make handoff` on that
-  build then wrote the views of both revisions.
-* Record run, `make signoff SIGNOFF_JOBS=12 RECORD=--record` at commit
-  38c3225: SIGNOFF PASS at all three configurations; it wrote
-  `runs/signoff.csv`. Its equivalence job gave no answer on revision C, the
-  one target that failed in it, which the recipe of commit b2f6abe fixed.
+**Release 1.0** is commit e3b53bb, and the design stays buildable from it
+(`make signoff` on a checkout of that commit). It was signed off by two runs
+of `make signoff` from a clean checkout: the record run at 38c3225 and the
+release run at c57d538, SIGNOFF PASS under the release bars at `qt_slice`,
+`qt_top` and `qt_top_eco`, with every own check passed
+(`runs/release_signoff.rst`). Its RTL was frozen at 2b4f7df.
 
-Every figure below came out the same in both runs; the table names the
-release run.
+**Release 1.1**, the power release, is not signed off and not released. It
+gates each SRAM's clock by its access, keeps the issue window's payload in
+place, and judges power over the bench's steady window. Its RTL is frozen at
+3a0b429 (`runs/power_recovery.rst`). Its record run, `make signoff
+SIGNOFF_JOBS=12 RECORD=--record` on a clean checkout of e8f8d7b, gave
+SIGNOFF PASS at `qt_slice` and SIGNOFF FAIL at `qt_top`: the top's `VDD`
+drop was 2.025% against its 2% share, at a trunk clock buffer 4.5 um from its
+first M5 via, and its DRC check could not write a window when the disk
+filled (DRC alone then passed on that build). Commit bd97294 adds M5
+straps at the row ends beside the map banks for the drop. The figures of the
+fixed top and of revision C below come from sign-off runs of some checks
+alone (`--only`) and from the project's own checks on the build of bd97294,
+which differs from e8f8d7b only in those straps and what they moved; no
+whole run has been made of it.
+`runs/signoff.csv` still holds the record of release 1.0.
 
-| target | limit | revision B | revision C | run |
-|---|---|---|---|---|
-| sustained updates per cycle | at least 1.5 | 1.731 | same RTL | bench run `workload` |
-| entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | bench run `latency` |
-| slice setup and hold slack | 0 | +140.3 ps at SS, +7.5 ps at FF | same slice | release run at c57d538 |
-| top setup and hold slack | 0 | +30.7 ps at SS, +8.3 ps at FF | +16.6 ps at SS, +8.3 ps at FF | release run at c57d538 |
-| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.6 ps at SS | release run at c57d538 |
-| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +172.4 ps at SS | record run at 38c3225; ECO stage report |
-| flat timing, top and slices | 0 | +30.3 ps setup at SS, +7.2 ps hold at FF | +15.8 ps setup at SS, +7.3 ps hold at FF | release run at c57d538 |
-| ECO cells added, removed, resized, moved | at most 1,500 | | 460 added, 33 removed, 99 resized, 186 moved: 778 | release run at c57d538, frozen check |
-| register locations in the ECO | unchanged | | 0 of 15,913 moved | release run at c57d538 |
-| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | goals of each run |
-| slice cells at synthesis | 23,000 planned | 14,951 at `SLICE_QUEUE_DEPTH` 12 | same slice | release run at c57d538 |
-| top's own cells at synthesis | 17,000 planned | 38,888 | same netlist | release run at c57d538 |
-| SLVT share | at most 25% of cells | 9.97% of the slice, 4.79% of the top's own | 4.75% of the top's own | release run at c57d538 |
-| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 17.4/11.0/10.6 ps; top 27.2/23.0/22.9 ps (SS/TT/FF) | top 27.2/22.0/22.8 ps, same trees | release run at c57d538 |
-| hold cells | | slice 689 (3,213 before the scan order), top 2,532 (11,109) | top 2,517 (the ECO removed 13 and made 2 into buffers) | flow reports at 80a6363 and of the ECO |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20 with its own bench (record run at 38c3225); 27/30, 16/20 without it (release run, where it does not count); top 28/30, 20/20 | 28/30, 20/20 | release run at c57d538; record run at 38c3225 |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | release run at c57d538 |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.224% + 1.294% = 1.518%; VSS 0.218% + 1.173% = 1.391% | top 1.294% VDD and 1.173% VSS, as in B | release run at c57d538 |
-| power | | 35.48 mW a slice, 184.2 mW the whole block | 184.2 mW the whole block | release run at c57d538 |
-| DRC, LVS, routing | clean | clean at both levels (the top's DRC on 342 of its 1,710 windows) | clean | release run at c57d538 |
-| scan shift, four-state check | pass | pass at both levels | scan shift passes | release run at c57d538 |
-| equivalence checker, RTL to layout netlist | proved | proved, placed and final netlists | proved | revision B: `make qt_top-equiv` at 2c8042d on the record run's build; revision C: release run at c57d538 |
+The power figures of 1.0 were the average of the whole workload run, with
+the reset sweep, the map load and the ramp, not the power at the sustained
+workload that they were called. Over the steady window 1.0 draws 37.72 mW a
+slice and 203.32 mW the whole block.
 
-Open items are listed in `signoff/pending` with their figures and causes
-(the top's skew cause), and below.
-The runs that decided something are recorded in `runs/`, and `runs/signoff.csv` holds the figures that the
-recorded runs wrote.
+| target | limit | revision B | revision C | release 1.0 (B; C) | run |
+|---|---|---|---|---|---|
+| sustained updates per cycle | at least 1.5 | 1.731 | same RTL | 1.731 | bench run `workload` |
+| entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | 16 | bench run `latency` |
+| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 27.21 mW | same slice | 37.72 mW | record run at e8f8d7b; 1.0: baseline run |
+| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 155.34 mW | 155.35 mW | 203.32; 203.34 mW | B: `--only power,ir` at bd97294; C: `--only` run at bd97294 |
+| power, top's own cells | at most 18.88 mW (B), 18.89 mW (C) | 24.12 mW, **missed** | 24.14 mW, **missed** | 23.60; 23.62 mW | as above |
+| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at e8f8d7b |
+| top setup and hold slack | 0 | +13.2 ps at SS, +8.2 ps at FF | +13.2 ps at SS, +8.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | `--only` runs at bd97294 |
+| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +69.1 ps at SS (ECO stage report) | met; +16.6 ps | as above |
+| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +203.2 ps at SS (ECO stage report) | met | as above |
+| flat timing, top and slices | 0 | +17.9 ps setup at SS, +8.7 ps hold at FF | +16.5 ps setup at SS, +8.7 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` at bd97294 |
+| ECO cells added, removed, resized, moved | at most 1,500 | | 467, 74, 90, 191: 822 (ECO stage report; the frozen check passed) | 778 | ECO stage at bd97294 |
+| register locations in the ECO | unchanged | | 0 of 15,959 moved | 0 of 15,913 | `make qt_top_eco-checks` at bd97294 |
+| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at e8f8d7b (goals) |
+| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at e8f8d7b |
+| top's own cells at synthesis | 17,000 planned | 38,397 | same netlist | 38,888 | record run at e8f8d7b |
+| SLVT share | at most 25% of cells | 3.59% of the slice, 4.97% of the top's own | 4.94% of the top's own | 9.97%, 4.79%; 4.75% | layout targets at bd97294 |
+| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 27.2/23.3/25.1 ps (SS/TT/FF) | top 27.2/23.3/25.1 ps, same trees | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets at bd97294 |
+| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um, top 4.0 to 5.1 um | same | no gates | layout targets at e8f8d7b and bd97294 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 19/20 | same RTL and benches | 28/30, 19/20; 28/30, 20/20 | record run at e8f8d7b |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | same | record run at e8f8d7b |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.148% = 1.338%; VSS 0.290% + 1.152% = 1.442% | top VDD 1.148%; VSS not finished when this was written | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at e8f8d7b; top: `--only power,ir` at bd97294 |
+| DRC, LVS, routing | clean | slice clean (record run); top LVS clean, routing and DRC not finished when this was written | not run on bd97294 | clean | as named |
+| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks at e8f8d7b and bd97294 |
+| equivalence checker, RTL to layout netlist | proved | proved: slice routed, top final netlists | proved | proved | `make qt_slice-equiv`, `make qt_top-equiv`, `make qt_top_eco-checks` at e8f8d7b and bd97294 |
 
-Open items:
+In the runs of some checks alone the slices are loaded with 27.21 mW each,
+the power of the slice's record run, written into a copy of the tops'
+configurations for those runs, because the sign-off command takes a slice's
+power by itself only from a slice run that passed whole on the same GDS.
 
+Open items (`signoff/pending`, with figures and causes):
+
+* The top's own cells miss their power goal of 80% of 1.0: 24.12 mW against
+  at most 18.88 mW, 102% of 1.0's 23.60 mW. The SRAM gates and the window's
+  payload store cut macro and register power, but the
+  top's own power is mostly data that crosses the die with every entry
+  (the crossbar head and band wires, pipeline registers that load each cycle,
+  the clock trunk), which clock gating cannot stop. One attempt of the three
+  that the goal asks for before a miss stands was made.
 * The top's clock skew is within its budget but its cause is not removed.
   The tree is balanced on a wire estimate that misses the detours of its
   trunk routes, so branches whose trunks route longer land late. The tree
@@ -89,6 +102,12 @@ Open items:
   that the top's clock tree script sets for the estimate has no effect with
   our router, which prices clock wires by the layers they may use; the
   slice's script sets it too, and was not checked.
+* Release 1.1 needs a record run on the grid fix (`make signoff
+  RECORD=--record` from a clean checkout), then its release run (`make
+  signoff RELEASE=--release`) and `make handoff` on that run's build. Each
+  run takes about four hours. Under the release bars nothing may be open, so
+  while the own-cell goal stays open the release can only go out as not
+  signed off.
 
 Known weaknesses:
 
@@ -97,18 +116,27 @@ Known weaknesses:
   loop of 12 entries limits it; the sustained workload, spread over four
   slices, is not affected.
 * Replay latency is 16 cycles against the limit of 17, one cycle of margin.
-* The `in_` ports set the top's setup slack (+30.7 ps at SS, `in_data` to the
-  ingress registers) and have a narrow window against hold at FF, since the
-  derates take 10% of the clock latency at each end.
-* Revision C's `out_ready` meets 52% by 16.6 ps at SS, after the ECO
-  moved two egress clock-gate enables ahead of a delay cell.
+* The `in_` ports set the top's setup slack (+13.2 ps at SS, `in_data` to
+  the ingress registers, against +30.7 ps in 1.0) and have a narrow window
+  against hold at FF, since the derates take 10% of the clock latency at
+  each end.
+* The top's skew over its registers, 27.2 ps at SS in the layout targets at
+  bd97294, is within 3 ps of its 30 ps budget, and small layout changes move
+  it by a few ps: with the M5 strap pitch halved it was 30.4 ps at FF.
 * The top's drop rests on an assumed bump array (16 um pads at 43.2 um,
   VDD and VSS alternating), which the chip's real bump plan must match.
-* The query reset handshake is covered by random simulation with thousands of
-  resets a run, not by a formal proof. The bench holds a query in a slice
-  across two `qrst_n` pulses, but a copy of the design that releases without
-  waiting for its count of outstanding queries still passes, because the
-  handshake outlasts every stay in a slice that the bench reaches.
+* The query reset handshake is covered by simulation, not by a formal proof.
+  A directed bench (`tests/query/qt_query_reset_tb.sv`) sends `qrst_n` pulses
+  of the minimum length just after four queries have gone to slice 0, where
+  they wait behind write-backs on two busy state banks. A copy of the design
+  whose `clk` side releases without waiting for its count of outstanding
+  queries fails it, with an answer from before a pulse on `q_resp_` in about
+  half of its trials; the sign-off configuration of the top plants that copy
+  as a fault (`make query-reset`). The margin is a few cycles: the last answer
+  reaches the crossing at most 11 `clk` cycles after the `clk` side stops,
+  and the copy reopens after 8 to 10, so a longer handshake or a shorter wait
+  in the slice would hide the copy again, and the fault entry would then fail
+  (`runs/query_reset_hold.rst`). The bench runs on the RTL only.
 * Power-up needs `rst_n` asserted; `qrst_n` alone leaves the `clk` side's
   query counts unknown.
 * Mutants that survive, each with its reason in `runs/bench_mutants.rst`: in
@@ -118,7 +146,7 @@ Known weaknesses:
   the expander's pair eligibility (a case that the packed window cannot
   reach) and a slice's idle during a counter snapshot (masked by the
   crossbar; the slice bench catches it). The slice's own bench does not count
-  at a release, where the slice's draw is 27 of 30 and 16 of 20.
+  at a release.
 * The equivalence checker proves the top's netlists with the RTL's x values
   taken as don't care (the egress read past its six slots, which only a
   power-up state reaches, and five if-chains without an else in the query
@@ -128,16 +156,21 @@ Known weaknesses:
   itself would fail slowly; layout faults fail within seconds at the
   register-by-register match (`runs/top_equivalence.rst`).
 * Slack near the SRAMs, power and drop rest on the SRAMs' typical-only views
-  and on the 5 mW and 4 mW of the limits, so they are estimates.
+  and on the 5 mW and 4 mW of the limits, so they are estimates. The SRAM
+  power saving rests on the kit view, which charges clock energy on every
+  edge; on a compiled SRAM it depends on its standby clock current.
+* The sign-off command takes a slice's power at the top only from a slice run
+  that passed whole; after a run of some checks alone the top counts the
+  slices at nothing, without an error (`runs/power_recovery.rst`).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the project's sign-off checks of
 the function (lock, design, bench and mutants at the top, lock, design and
 bench at the slice, coverage at both), the four-state power-up check, the
-slice flow through placement with its floorplan and scan checks and the
-equivalence proof of the placed netlist, and the early constraint checks of
-both levels.
+query reset bench, the slice flow through placement with its floorplan and
+scan checks and the equivalence proof of the placed netlist, and the early
+constraint checks of both levels.
 
 `make signoff` builds both levels from the sources to GDS, the top's ECO stage
 included, then revision C by ECO on the base's routed database, and runs the
@@ -161,6 +194,7 @@ Other targets:
 | `make flat-timing` | the top and the slices timed flat, every corner |
 | `make layout-targets` | the layout targets that sign-off does not measure |
 | `make xcheck` | four-state power-up check of `qt_top` |
+| `make query-reset` | the query reset bench at three `qclk` phases |
 | `make handoff` | hand-off views of revisions B and C |
 
 Every stage is redone only when the content of its inputs changes. Results go
