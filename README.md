@@ -87,11 +87,12 @@ Open items (`signoff/pending`, with figures and causes):
 
 * The top's own cells miss their power goal of 80% of 1.0: 24.12 mW against
   at most 18.88 mW, 102% of 1.0's 23.60 mW. The SRAM gates and the window's
-  payload store cut macro and register power, but the
-  top's own power is mostly data that crosses the die with every entry
-  (the crossbar head and band wires, pipeline registers that load each cycle,
-  the clock trunk), which clock gating cannot stop. One attempt of the three
-  that the goal asks for before a miss stands was made.
+  payload store cut macro and register power, but the top's own power is
+  mostly data that crosses the die with every entry (the crossbar head and
+  band wires, pipeline registers that load each cycle, the clock trunk),
+  which clock gating cannot stop: all registers without a gate drew 1.90 mW
+  against a gap of 5.21 mW. One attempt of the three that a miss needs before
+  it stands was made.
 * The top's clock skew is within its budget but its cause is not removed.
   The tree is balanced on a wire estimate that misses the detours of its
   trunk routes, so branches whose trunks route longer land late. The tree
@@ -144,9 +145,12 @@ Known weaknesses:
   bank is served first, which the interface leaves free) and the alias
   counter's clock gate held open (no effect once reset has acted); at the top,
   the expander's pair eligibility (a case that the packed window cannot
-  reach) and a slice's idle during a counter snapshot (masked by the
-  crossbar; the slice bench catches it). The slice's own bench does not count
-  at a release.
+  reach), a slice's idle during a counter snapshot (masked by the crossbar;
+  the slice bench catches it) and, since the RTL of 1.1 moved the draw, the
+  held copy of the `replays` counter taking the live count at its last fold
+  step (no replay can reach the counters in the three cycles after a
+  snapshot, which a trial bench confirmed). The slice's own bench does not
+  count at a release.
 * The equivalence checker proves the top's netlists with the RTL's x values
   taken as don't care (the egress read past its six slots, which only a
   power-up state reaches, and five if-chains without an else in the query
