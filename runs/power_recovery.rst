@@ -274,12 +274,24 @@ flat timing, setup at SS, hold at FF    +16.1, +8.3 ps     +17.9, +8.7 ps
 skew over the top's registers, SS/TT/FF 28.7/25.4/26.9 ps  27.2/23.3/25.1 ps
 ======================================= ================== ==================
 
-The setup and hold figures of bd97294 are the worst paths in the reports of
-the command's timing run (``--only slack,electrical,clocks,routing,grid``).
-The LVS of the fixed top passed in a run of its own; its DRC, the record of
-its whole run and revision C's whole run are not made. The layout targets,
-scan shift, equivalence proofs, register comparison and flat timing of both
-revisions passed on this build.
+The command's runs of some checks alone on bd97294, each with its own
+``--out``:
+
+.. code-block:: text
+
+   qt_top      PASS slack 36 of 36, electrical 13 of 13, grid 7 of 7, clocks 16 of 16, routing 6 of 6
+               (setup_slack_ns=0.01324 hold_slack_ns=0.008245)
+   qt_top      PASS power 4 of 4, ir 2 of 2 (drop/VDD 1.1484 %, drop/VSS 1.152 %)
+   qt_top      PASS lvs 7 of 7, drc 3 of 3 (342 of the die's 1710 windows)
+   qt_top_eco  PASS frozen 4 of 4 (ports, logic, clock_tree, outline: 0 changes), power 4 of 4,
+               slack 36 of 36, clocks 16 of 16, ir 2 of 2 (1.1484 %, 1.152 %)
+               (setup_slack_ns=0.01317 hold_slack_ns=0.008249)
+
+Not run on this build: the whole runs of either revision, and with them the
+function checks, equivalence, crossings, the goals, levels and faults of the
+tops, and revision C's DRC, LVS and routing. The layout targets, scan shift,
+equivalence proofs, register comparison and flat timing of both revisions
+passed on this build.
 
 The top's new control survivor is recorded in *Bench: mutant survivors and
 two review corners*. The run wrote ``runs/signoff.csv`` in its checkout; we

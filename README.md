@@ -73,8 +73,8 @@ slice and 203.32 mW the whole block.
 | SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um, top 4.0 to 5.1 um | same | no gates | layout targets at e8f8d7b and bd97294 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 19/20 | same RTL and benches | 28/30, 19/20; 28/30, 20/20 | record run at e8f8d7b |
 | coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | same | record run at e8f8d7b |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.148% = 1.338%; VSS 0.290% + 1.152% = 1.442% | top VDD 1.148%; VSS not finished when this was written | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at e8f8d7b; top: `--only power,ir` at bd97294 |
-| DRC, LVS, routing | clean | slice clean (record run); top LVS clean, routing and DRC not finished when this was written | not run on bd97294 | clean | as named |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.148% = 1.338%; VSS 0.290% + 1.152% = 1.442% | top VDD 1.148%, VSS 1.152% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at e8f8d7b; top: `--only power,ir` at bd97294 |
+| DRC, LVS, routing | clean | slice clean (record run); top clean (DRC on 342 of 1,710 windows as the command draws them) | not run on bd97294 | clean | as named |
 | scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks at e8f8d7b and bd97294 |
 | equivalence checker, RTL to layout netlist | proved | proved: slice routed, top final netlists | proved | proved | `make qt_slice-equiv`, `make qt_top-equiv`, `make qt_top_eco-checks` at e8f8d7b and bd97294 |
 
