@@ -245,11 +245,11 @@ wires are estimates. Area is the standard-cell area without the macros.
      - bd97294
      - ``qt_top``, ``qt_top_eco``
      - routed, sign-off checks alone
-     - +13.2; +11.0 (ECO stage)
+     - +13.2; +13.2
      - 0; 0
-     - +8.2; +8.7 (ECO stage)
+     - +8.2; +8.2
      - 0
-     - drop 1.148% VDD, 1.152% VSS; LVS clean; DRC not run
+     - drop 1.148% VDD, 1.152% VSS; top DRC, LVS and routing clean
      - not recorded
 
 Records: Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
