@@ -138,11 +138,11 @@ in the team's simulator and fails on any run whose last verdict is not BENCH
 PASS, and it names the message of the check. The simulator exits with 0 after
 a failing bench, so the target reads the verdict from the log.
 
-``signoff run signoff/qt_top.toml --only lock,design,bench,faults -j 4`` gave:
+``signoff run signoff/qt_top.toml --only lock,design,bench,faults -j 4``, in a
+scratch tree where the lock check had nothing to compare, gave:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        16 of 16 items passed, 56 s
    PASS  faults       1 of 1 items passed, 4 s
