@@ -88,15 +88,51 @@ picked on another bank.
 
 The window holds six items in age order, and its slots shift when an older item
 leaves. A slot keeps only what the pick, the barrier and the map address read
-every cycle (kind, primary bank and row) and a one-hot pointer to one of six
-payload entries. The entries hold the word, stamp, fingerprint and secondary
-row, each behind its own clock gate, and stay in place from arrival to issue.
-An arriving item is written into a free entry, and the entry is free again from
-the cycle after its item is issued or taken as a command. The window takes
-items only while it holds four or fewer, so two entries are always free for
-them. The lane select and every command read their payload through the
-pointer, which adds one AND-OR level between the pick and the lane registers
-and none to the pick.
+every cycle (kind, primary bank and row), a one-hot pointer to one of six
+payload entries and the number of its parked entry. The payload entries hold
+the fingerprint and secondary row, each behind its own clock gate, and stay in
+place from arrival to issue. An arriving item is written into a free entry,
+and the entry is free again from the cycle after its item is issued or taken
+as a command. The window takes items only while it holds four or fewer, so two
+entries are always free for them. The lane select reads the payload through
+the pointer, which adds one AND-OR level between the pick and the lane
+registers and none to the pick.
+
+The stamp and the word of an item are parked in one of 26 entries of 144 bits,
+each behind its own clock gate, from arrival until the crossbar head takes
+them. Only the 5-bit entry number travels with the lane through the lookup and
+read stages, the replay staging and slots and the crossbar's pair queue. The
+crossbar sends the numbers of the pair that its head would take (the arriving
+pair while its queue is empty, else queue slot 0) to the store, and the head
+loads the stamp and the word through a 26-way select. A parked entry is freed
+in these cases:
+
+* the crossbar head takes its lane (the release is registered in the crossbar
+  and reaches the store a cycle later),
+* its lookup misses, primary or replayed (from the map's staging register),
+* its map write or counter read goes.
+
+A lane that goes to replay keeps its entry until its replayed lookup reaches
+the head or misses. Binds are freed by the head, which places the series ID in
+the top of the word and zeros below it. The store is sized for the worst case
+in flight, so the intake never waits on it:
+
+=============================================== =======
+holder                                          entries
+=============================================== =======
+window, while items arrive                      4
+arriving pair                                   2
+lookup and read stages, pair queue and head     10
+replay staging and replay slots                 10
+total                                           26
+=============================================== =======
+
+The crossbar's issue limit of five pairs covers the lookup and read stages,
+the queue and the head, and the pair whose release is still on its way back
+is the head's pair. Commands read their fields through the number of the
+window head's entry. The entries and both selects form ``qt_parked_store``,
+which keeps its border through synthesis, so that only the selected words
+cross the west map bank to the head.
 
 Map lookup
 ~~~~~~~~~~

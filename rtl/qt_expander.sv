@@ -19,8 +19,7 @@ module qt_expander (
     input  logic [3:0]   replay_bank_next,    // one-hot
     input  logic [10:0]  replay_row,
     input  logic [5:0]   replay_fingerprint,
-    input  logic [15:0]  replay_stamp,
-    input  logic [127:0] replay_word,
+    input  logic [4:0]   replay_parked,
     output logic         issue_open_next,
     input  logic         replay_staged,
 
@@ -30,6 +29,14 @@ module qt_expander (
     input  logic         crossbar_drained,
     input  logic         slices_ready,
     input  logic         counter_reply_done,
+
+    input  logic [9:0]   head_parked,         // five bits a lane
+    output logic [31:0]  head_stamp,
+    output logic [255:0] head_word,
+    input  logic [1:0]   taken_valid,
+    input  logic [9:0]   taken_parked,
+    input  logic [1:0]   dropped_valid,
+    input  logic [9:0]   dropped_parked,
 
     output logic [3:0]   map_enable,
     output logic [3:0]   map_write,
@@ -42,8 +49,7 @@ module qt_expander (
     output logic [7:0]   lookup_bank,         // one-hot, four bits a lane
     output logic [11:0]  lookup_fingerprint,
     output logic [21:0]  lookup_secondary_row,
-    output logic [31:0]  lookup_stamp,
-    output logic [255:0] lookup_word,
+    output logic [9:0]   lookup_parked,
     output logic [11:0]  bind_index,
 
     output logic         config_done,
@@ -55,6 +61,7 @@ module qt_expander (
     localparam int WINDOW_SLOTS = 6;
     localparam int PICK_SLOTS = 4;
     localparam int PAYLOAD_ENTRIES = WINDOW_SLOTS;
+    localparam int PARKED_ENTRIES = 26;
 
     localparam logic [1:0] KIND_ENTRY = 2'd0;
     localparam logic [1:0] KIND_MAP_WRITE = 2'd1;
@@ -66,21 +73,24 @@ module qt_expander (
         logic [3:0]                 bank;       // one-hot
         logic [10:0]                row;
         logic [PAYLOAD_ENTRIES-1:0] pointer;    // one-hot payload entry
+        logic [4:0]                 parked;     // parked entry
     } slot_t;
 
     typedef struct packed {
-        logic [5:0]   fingerprint;
-        logic [10:0]  secondary_row;
-        logic [15:0]  stamp;
-        logic [127:0] word;
+        logic [5:0]  fingerprint;
+        logic [10:0] secondary_row;
     } payload_t;
 
     typedef struct packed {
-        logic [3:0]   bank;
-        logic [5:0]   fingerprint;
-        logic [10:0]  secondary_row;
         logic [15:0]  stamp;
         logic [127:0] word;
+    } parked_t;
+
+    typedef struct packed {
+        logic [3:0]  bank;
+        logic [5:0]  fingerprint;
+        logic [10:0] secondary_row;
+        logic [4:0]  parked;
     } lane_t;
 
     // LOCAL RESET
@@ -124,6 +134,7 @@ module qt_expander (
 
     slot_t      incoming [2];
     payload_t   incoming_payload [2];
+    parked_t    incoming_parked [2];
     logic [1:0] incoming_valid;
 
     assign incoming_valid = frame_entry | frame_configuration;
@@ -132,38 +143,47 @@ module qt_expander (
     assign incoming[0].bank = 4'b0001 << frame_bank[1:0];
     assign incoming[0].row = frame_row[10:0];
     assign incoming[0].pointer = '0;
+    assign incoming[0].parked = '0;
     assign incoming_payload[0].fingerprint = frame_fingerprint[5:0];
     assign incoming_payload[0].secondary_row = frame_secondary_row[10:0];
-    assign incoming_payload[0].stamp = stamp;
-    assign incoming_payload[0].word = frame_data[127:0];
+    assign incoming_parked[0].stamp = stamp;
+    assign incoming_parked[0].word = frame_data[127:0];
 
     assign incoming[1].kind = item_kind(frame_entry[1], frame_data[255:252]);
     assign incoming[1].bank = 4'b0001 << frame_bank[3:2];
     assign incoming[1].row = frame_row[21:11];
     assign incoming[1].pointer = '0;
+    assign incoming[1].parked = '0;
     assign incoming_payload[1].fingerprint = frame_fingerprint[11:6];
     assign incoming_payload[1].secondary_row = frame_secondary_row[21:11];
-    assign incoming_payload[1].stamp = second_stamp;
-    assign incoming_payload[1].word = frame_data[255:128];
+    assign incoming_parked[1].stamp = second_stamp;
+    assign incoming_parked[1].word = frame_data[255:128];
 
     // The items are packed before they reach the window, so that where they
     // land depends on the window alone and not on the framing, which comes
     // late from the ingress.
     slot_t    item [2];
     payload_t item_payload [2];
+    parked_t  item_parked [2];
 
     logic [PAYLOAD_ENTRIES-1:0] first_free;
     logic [PAYLOAD_ENTRIES-1:0] second_free;
+    logic [4:0]                 parked_first;
+    logic [4:0]                 parked_second;
 
     always_comb begin
         item[0] = incoming_valid[0] ? incoming[0] : incoming[1];
         item[1] = incoming[1];
         item[0].pointer = first_free;
         item[1].pointer = second_free;
+        item[0].parked = parked_first;
+        item[1].parked = parked_second;
     end
 
     assign item_payload[0] = incoming_valid[0] ? incoming_payload[0] : incoming_payload[1];
     assign item_payload[1] = incoming_payload[1];
+    assign item_parked[0] = incoming_valid[0] ? incoming_parked[0] : incoming_parked[1];
+    assign item_parked[1] = incoming_parked[1];
 
     // WINDOW STATE
 
@@ -263,6 +283,7 @@ module qt_expander (
     logic       bind_go;
     logic       counter_read_go;
     logic       command_go;
+    logic       command_release;                // a map write or counter read frees its parked entry
 
     assign head_command = occupied[0] && window[0].kind != KIND_ENTRY;
     assign head_kind = window[0].kind;
@@ -286,6 +307,7 @@ module qt_expander (
     assign command_go = map_write_go | bind_go | counter_read_go;
 
     assign snapshot_take = counter_read_go;
+    assign command_release = map_write_go | counter_read_go;
 
     // WINDOW UPDATE
 
@@ -379,7 +401,7 @@ module qt_expander (
 
     // PAYLOAD STORE
 
-    // The wide fields stay in one entry from arrival to issue, and only the
+    // The lookup fields stay in one entry from arrival to issue, and only the
     // slots shift, each with a pointer to its entry. An entry is busy while an
     // occupied slot points at it, so one freed by an issue is taken again from
     // the next cycle on. Items arrive only while window_room holds, with four
@@ -429,17 +451,81 @@ module qt_expander (
         assign payload[e] = held;
     end
 
-    // head payload for the commands
-    payload_t head_payload;
+    // PARKED STORE
+
+    // The stamp and the word of an item are written once into a parked entry
+    // and stay there until the crossbar head takes them, so only the entry's
+    // number travels with the lane through the map and the pair queue. An
+    // entry is freed when the head takes its lane, when its lookup misses or
+    // when its command goes. Binds are freed by the head like entries. The
+    // store is sized for every holder at once, so the intake never waits on
+    // it: four window slots while items arrive, ten lanes under the
+    // crossbar's five-pair issue limit (the lookup and read stages, the queue
+    // and the head's pair, whose release is registered on its way back), ten
+    // in the replay staging and slots, and the two entries of the arriving
+    // pair.
+    logic [PARKED_ENTRIES-1:0] parked_busy;
+    logic [PARKED_ENTRIES-1:0] parked_first_free;
+    logic [PARKED_ENTRIES-1:0] parked_second_free;
+    logic [PARKED_ENTRIES-1:0] parked_write;
+    logic [PARKED_ENTRIES-1:0] parked_release;
+    logic [53:0]               command_word;    // fields of the window head's command
 
     always_comb begin
-        head_payload = '0;
-        for (int e = 0; e < PAYLOAD_ENTRIES; e++) begin
-            if (window[0].pointer[e]) begin
-                head_payload = head_payload | payload[e];
+        parked_first_free = '0;
+        parked_second_free = '0;
+        parked_first = '0;
+        parked_second = '0;
+        for (int e = 0; e < PARKED_ENTRIES; e++) begin
+            if (!parked_busy[e] && parked_first_free == '0) begin
+                parked_first_free[e] = 1'b1;
+                parked_first = 5'(e);
+            end else if (!parked_busy[e] && parked_second_free == '0) begin
+                parked_second_free[e] = 1'b1;
+                parked_second = 5'(e);
             end
         end
     end
+
+    assign parked_write = (parked_first_free & {PARKED_ENTRIES{|incoming_valid}}) | (parked_second_free & {PARKED_ENTRIES{&incoming_valid}});
+
+    always_comb begin
+        for (int e = 0; e < PARKED_ENTRIES; e++) begin
+            parked_release[e] = (command_release && window[0].parked == 5'(e))
+                              || (taken_valid[0] && taken_parked[4:0] == 5'(e))
+                              || (taken_valid[1] && taken_parked[9:5] == 5'(e))
+                              || (dropped_valid[0] && dropped_parked[4:0] == 5'(e))
+                              || (dropped_valid[1] && dropped_parked[9:5] == 5'(e));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            parked_busy <= '0;
+        end else begin
+            parked_busy <= (parked_busy & ~parked_release) | parked_write;
+        end
+    end
+
+    // The store module keeps its border through synthesis. Optimized across
+    // it, the 26-way selects were pulled into the crossbar, and all 3,744
+    // entry bits crossed the west map bank, which the router could not fit.
+    qt_parked_store #(
+        .ENTRIES (PARKED_ENTRIES)
+    ) u_parked (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .write          (parked_write),
+        .write_first    (parked_first_free),
+        .first_item     (item_parked[0]),
+        .second_item    (item_parked[1]),
+        .head_parked    (head_parked),
+        .head_stamp     (head_stamp),
+        .head_word      (head_word),
+        .command_parked (window[0].parked),
+        .command_word   (command_word)
+    );
 
     // LANE SELECT
 
@@ -452,7 +538,7 @@ module qt_expander (
 
     assign lane_issue[0] = replay_take | (|lane0_pick) | bind_go;
     assign lane_issue[1] = |lane1_pick;
-    assign bind_index_next = head_payload.word[43:32];
+    assign bind_index_next = command_word[43:32];
 
     always_comb begin
         lane0_entry = '0;
@@ -473,32 +559,29 @@ module qt_expander (
         if (replay_take) begin
             lane0_next.bank = replay_bank;
             lane0_next.fingerprint = replay_fingerprint;
-            lane0_next.stamp = replay_stamp;
-            lane0_next.word = replay_word;
+            lane0_next.parked = replay_parked;
         end
         if (bind_go) begin
-            lane0_next.word = {head_payload.word[31:0], 96'd0};
+            lane0_next.parked = window[0].parked;
         end
         for (int i = 0; i < PICK_SLOTS; i++) begin
             if (lane0_pick[i]) begin
                 lane0_next.bank = lane0_next.bank | window[i].bank;
+                lane0_next.parked = lane0_next.parked | window[i].parked;
             end
             if (lane1_pick[i]) begin
                 lane1_next.bank = lane1_next.bank | window[i].bank;
+                lane1_next.parked = lane1_next.parked | window[i].parked;
             end
         end
         for (int e = 0; e < PAYLOAD_ENTRIES; e++) begin
             if (lane0_entry[e]) begin
                 lane0_next.fingerprint = lane0_next.fingerprint | payload[e].fingerprint;
                 lane0_next.secondary_row = lane0_next.secondary_row | payload[e].secondary_row;
-                lane0_next.stamp = lane0_next.stamp | payload[e].stamp;
-                lane0_next.word = lane0_next.word | payload[e].word;
             end
             if (lane1_entry[e]) begin
                 lane1_next.fingerprint = lane1_next.fingerprint | payload[e].fingerprint;
                 lane1_next.secondary_row = lane1_next.secondary_row | payload[e].secondary_row;
-                lane1_next.stamp = lane1_next.stamp | payload[e].stamp;
-                lane1_next.word = lane1_next.word | payload[e].word;
             end
         end
     end
@@ -582,7 +665,7 @@ module qt_expander (
 
     always_ff @(posedge clk) begin
         if (counter_read_go) begin
-            snapshot_tag <= head_payload.word[15:0];
+            snapshot_tag <= command_word[15:0];
         end
     end
 
@@ -631,8 +714,7 @@ module qt_expander (
     assign lookup_bank = {stage_lane1.bank, stage_lane0.bank};
     assign lookup_fingerprint = {stage_lane1.fingerprint, stage_lane0.fingerprint};
     assign lookup_secondary_row = {stage_lane1.secondary_row, stage_lane0.secondary_row};
-    assign lookup_stamp = {stage_lane1.stamp, stage_lane0.stamp};
-    assign lookup_word = {stage_lane1.word, stage_lane0.word};
+    assign lookup_parked = {stage_lane1.parked, stage_lane0.parked};
 
     // MAP SWEEP
 
@@ -665,7 +747,7 @@ module qt_expander (
     logic [10:0] row_next [4];
     logic        data_clk;
 
-    assign write_bank = head_payload.word[53:52];
+    assign write_bank = command_word[53:52];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -679,7 +761,7 @@ module qt_expander (
             if (map_write_go && write_bank == 2'(b)) begin
                 enable_next[b] = 1'b1;
                 write_next[b] = 1'b1;
-                row_next[b] = row_next[b] | head_payload.word[50:40];
+                row_next[b] = row_next[b] | command_word[50:40];
             end
             for (int i = 0; i < PICK_SLOTS; i++) begin
                 if ((lane0_pick[i] || lane1_pick[i]) && window[i].bank[b]) begin
@@ -714,7 +796,20 @@ module qt_expander (
     );
 
     always_ff @(posedge data_clk) begin
-        map_data <= sweeping ? 39'd0 : head_payload.word[38:0];
+        map_data <= sweeping ? 39'd0 : command_word[38:0];
     end
+
+    // ASSERTIONS
+    // As in the map, the check waits for the first reset, after which every
+    // arriving item must find a free parked entry.
+    logic [15:0] reset_mark;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_mark <= 16'hc3a5;
+        end
+    end
+
+    parked_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) (reset_mark === 16'hc3a5) |-> ((|incoming_valid) -> parked_first_free != '0) && ((&incoming_valid) -> parked_second_free != '0));
 
 endmodule

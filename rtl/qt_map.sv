@@ -15,8 +15,7 @@ module qt_map (
     input  logic [7:0]   lookup_bank,         // one-hot, four bits a lane
     input  logic [11:0]  lookup_fingerprint,
     input  logic [21:0]  lookup_secondary_row,
-    input  logic [31:0]  lookup_stamp,
-    input  logic [255:0] lookup_word,
+    input  logic [9:0]   lookup_parked,       // five bits a lane
     input  logic [11:0]  bind_index,
 
     output logic [1:0]   read_valid,
@@ -28,17 +27,17 @@ module qt_map (
     output logic [23:0]  result_index,        // index of slot 0, or of the bind
     output logic [23:0]  result_second,       // index of slot 1
     output logic [1:0]   result_first,        // slot 0 matched, or a bind: take result_index
-    output logic [31:0]  result_stamp,
-    output logic [255:0] result_word,
+    output logic [9:0]   result_parked,
 
     output logic         replay_valid_next,
     output logic [3:0]   replay_bank_next,
     output logic [10:0]  replay_row,
     output logic [5:0]   replay_fingerprint,
-    output logic [15:0]  replay_stamp,
-    output logic [127:0] replay_word,
+    output logic [4:0]   replay_parked,
     input  logic         issue_open_next,
     output logic         replay_staged,
+    output logic [1:0]   dropped_valid,
+    output logic [9:0]   dropped_parked,
 
     output logic [1:0]   misses_add,
     output logic [1:0]   replays_add
@@ -50,19 +49,17 @@ module qt_map (
     localparam int REPLAY_SLOTS = 8;
 
     typedef struct packed {
-        logic [3:0]   bank;
-        logic [5:0]   fingerprint;
-        logic [10:0]  secondary_row;
-        logic [15:0]  stamp;
-        logic [127:0] word;
+        logic [3:0]  bank;
+        logic [5:0]  fingerprint;
+        logic [10:0] secondary_row;
+        logic [4:0]  parked;
     } lane_t;
 
     typedef struct packed {
-        logic [3:0]   bank;
-        logic [10:0]  row;
-        logic [5:0]   fingerprint;
-        logic [15:0]  stamp;
-        logic [127:0] word;
+        logic [3:0]  bank;
+        logic [10:0] row;
+        logic [5:0]  fingerprint;
+        logic [4:0]  parked;
     } replay_t;
 
     // LOCAL RESET
@@ -145,8 +142,7 @@ module qt_map (
         read_lane0.bank <= lookup_bank[3:0];
         read_lane0.fingerprint <= lookup_fingerprint[5:0];
         read_lane0.secondary_row <= lookup_secondary_row[10:0];
-        read_lane0.stamp <= lookup_stamp[15:0];
-        read_lane0.word <= lookup_word[127:0];
+        read_lane0.parked <= lookup_parked[4:0];
         read_bind_index <= bind_index;
     end
 
@@ -154,8 +150,7 @@ module qt_map (
         read_lane1.bank <= lookup_bank[7:4];
         read_lane1.fingerprint <= lookup_fingerprint[11:6];
         read_lane1.secondary_row <= lookup_secondary_row[21:11];
-        read_lane1.stamp <= lookup_stamp[31:16];
-        read_lane1.word <= lookup_word[255:128];
+        read_lane1.parked <= lookup_parked[9:5];
     end
 
     assign read_lane[0] = read_lane0;
@@ -207,8 +202,7 @@ module qt_map (
         assign replay[k] = read_valid[k] & ~lane_bind[k] & ~lane_secondary[k] & ~hit[k] & overflow[k];
         assign miss[k] = read_valid[k] & ~lane_bind[k] & ~hit[k] & (lane_secondary[k] | ~overflow[k]);
         assign result_valid[k] = read_valid[k] & (lane_bind[k] | hit[k]);
-        assign result_stamp[16*k +: 16] = read_lane[k].stamp;
-        assign result_word[128*k +: 128] = read_lane[k].word;
+        assign result_parked[5*k +: 5] = read_lane[k].parked;
     end
 
     assign result_present = |read_valid;
@@ -226,7 +220,9 @@ module qt_map (
 
     // A lookup that goes to replay is first registered here, so that the
     // compare result drives only these flags and not the queue's select.
-    // The lane data is loaded for every primary lookup, whatever its result.
+    // The lane is loaded for every lookup but a bind, whatever its result.
+    // That includes a replayed lookup, so that its miss names the parked entry
+    // to free.
     replay_t    replay_in [2];
     logic [1:0] staged_replay;
     logic [1:0] staged_miss;
@@ -237,7 +233,7 @@ module qt_map (
 
         qt_clock_gate u_gate (
             .clk         (clk),
-            .enable      ((read_valid[k] & ~lane_bind[k] & ~lane_secondary[k]) | reset),
+            .enable      ((read_valid[k] & ~lane_bind[k]) | reset),
             .test_enable (scan_en),
             .gated_clk   (staging_clk[k])
         );
@@ -246,8 +242,7 @@ module qt_map (
             held.bank <= {read_lane[k].bank[1:0], read_lane[k].bank[3:2]};
             held.row <= read_lane[k].secondary_row;
             held.fingerprint <= read_lane[k].fingerprint;
-            held.stamp <= read_lane[k].stamp;
-            held.word <= read_lane[k].word;
+            held.parked <= read_lane[k].parked;
         end
 
         assign replay_in[k] = held;
@@ -264,6 +259,8 @@ module qt_map (
     end
 
     assign replay_staged = |staged_replay;
+    assign dropped_valid = staged_miss;
+    assign dropped_parked = {replay_in[1].parked, replay_in[0].parked};
 
     // COUNTER EVENTS
 
@@ -367,8 +364,7 @@ module qt_map (
 
     assign replay_row = replay_slot[0].row;
     assign replay_fingerprint = replay_slot[0].fingerprint;
-    assign replay_stamp = replay_slot[0].stamp;
-    assign replay_word = replay_slot[0].word;
+    assign replay_parked = replay_slot[0].parked;
 
     // ASSERTIONS
     // The check waits for the first reset, because from a random start the

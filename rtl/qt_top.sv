@@ -125,8 +125,7 @@ module qt_top (
     logic [3:0]   replay_bank_next;
     logic [10:0]  replay_row;
     logic [5:0]   replay_fingerprint;
-    logic [15:0]  replay_stamp;
-    logic [127:0] replay_word;
+    logic [4:0]   replay_parked;
     logic         issue_open_next;
     logic [1:0]   read_valid;
     logic         read_bind;
@@ -135,6 +134,13 @@ module qt_top (
     logic         slices_ready;
     logic         replay_staged;
     logic         band_reply_done;
+    logic [9:0]   head_parked;
+    logic [31:0]  head_stamp;
+    logic [255:0] head_word;
+    logic [1:0]   taken_valid;
+    logic [9:0]   taken_parked;
+    logic [1:0]   dropped_valid;
+    logic [9:0]   dropped_parked;
     logic [3:0]   map_enable;
     logic [3:0]   map_write;
     logic [43:0]  map_row;
@@ -145,8 +151,7 @@ module qt_top (
     logic [7:0]   lookup_bank;
     logic [11:0]  lookup_fingerprint;
     logic [21:0]  lookup_secondary_row;
-    logic [31:0]  lookup_stamp;
-    logic [255:0] lookup_word;
+    logic [9:0]   lookup_parked;
     logic [11:0]  bind_index;
     logic         config_done;
     logic         snapshot_request;
@@ -169,8 +174,7 @@ module qt_top (
         .replay_bank_next     (replay_bank_next),
         .replay_row           (replay_row),
         .replay_fingerprint   (replay_fingerprint),
-        .replay_stamp         (replay_stamp),
-        .replay_word          (replay_word),
+        .replay_parked        (replay_parked),
         .issue_open_next      (issue_open_next),
         .replay_staged        (replay_staged),
         .read_valid           (read_valid),
@@ -179,6 +183,13 @@ module qt_top (
         .crossbar_drained     (drained),
         .slices_ready         (slices_ready),
         .counter_reply_done   (band_reply_done),
+        .head_parked          (head_parked),
+        .head_stamp           (head_stamp),
+        .head_word            (head_word),
+        .taken_valid          (taken_valid),
+        .taken_parked         (taken_parked),
+        .dropped_valid        (dropped_valid),
+        .dropped_parked       (dropped_parked),
         .map_enable           (map_enable),
         .map_write            (map_write),
         .map_row              (map_row),
@@ -189,8 +200,7 @@ module qt_top (
         .lookup_bank          (lookup_bank),
         .lookup_fingerprint   (lookup_fingerprint),
         .lookup_secondary_row (lookup_secondary_row),
-        .lookup_stamp         (lookup_stamp),
-        .lookup_word          (lookup_word),
+        .lookup_parked        (lookup_parked),
         .bind_index           (bind_index),
         .config_done          (config_done),
         .snapshot_take        (snapshot_take),
@@ -206,8 +216,7 @@ module qt_top (
     logic [23:0]  result_index;
     logic [23:0]  result_second;
     logic [1:0]   result_first;
-    logic [31:0]  result_stamp;
-    logic [255:0] result_word;
+    logic [9:0]   result_parked;
     logic [1:0]   misses_add;
     logic [1:0]   replays_add;
 
@@ -225,8 +234,7 @@ module qt_top (
         .lookup_bank          (lookup_bank),
         .lookup_fingerprint   (lookup_fingerprint),
         .lookup_secondary_row (lookup_secondary_row),
-        .lookup_stamp         (lookup_stamp),
-        .lookup_word          (lookup_word),
+        .lookup_parked        (lookup_parked),
         .bind_index           (bind_index),
         .read_valid           (read_valid),
         .read_bind            (read_bind),
@@ -236,16 +244,16 @@ module qt_top (
         .result_index         (result_index),
         .result_second        (result_second),
         .result_first         (result_first),
-        .result_stamp         (result_stamp),
-        .result_word          (result_word),
+        .result_parked        (result_parked),
         .replay_valid_next    (replay_valid_next),
         .replay_bank_next     (replay_bank_next),
         .replay_row           (replay_row),
         .replay_fingerprint   (replay_fingerprint),
-        .replay_stamp         (replay_stamp),
-        .replay_word          (replay_word),
+        .replay_parked        (replay_parked),
         .issue_open_next      (issue_open_next),
         .replay_staged        (replay_staged),
+        .dropped_valid        (dropped_valid),
+        .dropped_parked       (dropped_parked),
         .misses_add           (misses_add),
         .replays_add          (replays_add)
     );
@@ -301,8 +309,12 @@ module qt_top (
         .result_index       (result_index),
         .result_second      (result_second),
         .result_first       (result_first),
-        .result_stamp       (result_stamp),
-        .result_word        (result_word),
+        .result_parked      (result_parked),
+        .head_parked        (head_parked),
+        .head_stamp         (head_stamp),
+        .head_word          (head_word),
+        .taken_valid        (taken_valid),
+        .taken_parked       (taken_parked),
         .pair_free_next     (pair_free_next),
         .drained            (drained),
         .slices_ready       (slices_ready),

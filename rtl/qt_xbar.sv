@@ -14,8 +14,12 @@ module qt_xbar #(
     input  logic [23:0]            result_index,
     input  logic [23:0]            result_second,
     input  logic [1:0]             result_first,
-    input  logic [31:0]            result_stamp,
-    input  logic [255:0]           result_word,
+    input  logic [9:0]             result_parked,        // five bits a lane
+    output logic [9:0]             head_parked,
+    input  logic [31:0]            head_stamp,
+    input  logic [255:0]           head_word,
+    output logic [1:0]             taken_valid,          // lanes that the head took last cycle
+    output logic [9:0]             taken_parked,
     output logic [2:0]             pair_free_next,       // bit k: at least k+1 pairs free next cycle, sends aside
     output logic                   drained,
     output logic                   slices_ready,
@@ -68,7 +72,9 @@ module qt_xbar #(
     localparam int QUEUE_SLOTS = PAIR_SLOTS - 1;
 
     // A queued pair keeps both candidate indexes of each lane and the flag
-    // that picks one, and the band registers take the chosen index.
+    // that picks one, and the band registers take the chosen index. The stamp
+    // and the word wait in the expander's parked store, and the pair keeps
+    // their entry numbers.
     typedef struct packed {
         logic         binding;
         logic [1:0]   first;
@@ -76,10 +82,8 @@ module qt_xbar #(
         logic [11:0]  second0;
         logic [11:0]  index1;
         logic [11:0]  second1;
-        logic [15:0]  stamp0;
-        logic [15:0]  stamp1;
-        logic [127:0] word0;
-        logic [127:0] word1;
+        logic [4:0]   parked0;
+        logic [4:0]   parked1;
     } pair_t;
 
     // The head and the band registers keep the slice-local indexes only.
@@ -106,7 +110,8 @@ module qt_xbar #(
         logic [127:0] word1;
     } band_t;
 
-    function automatic head_t head_of(input pair_t pair);
+    // A bind carries the series ID in the top of its word and zeros below.
+    function automatic head_t head_of(input pair_t pair, input logic [31:0] stamp, input logic [255:0] word);
         head_t head;
         head.binding = pair.binding;
         head.first = pair.first;
@@ -114,10 +119,10 @@ module qt_xbar #(
         head.second0 = pair.second0[9:0];
         head.index1 = pair.index1[9:0];
         head.second1 = pair.second1[9:0];
-        head.stamp0 = pair.stamp0;
-        head.stamp1 = pair.stamp1;
-        head.word0 = pair.word0;
-        head.word1 = pair.word1;
+        head.stamp0 = pair.binding ? 16'd0 : stamp[15:0];
+        head.stamp1 = stamp[31:16];
+        head.word0 = pair.binding ? {word[31:0], 96'd0} : word[127:0];
+        head.word1 = word[255:128];
         return head;
     endfunction
 
@@ -158,10 +163,8 @@ module qt_xbar #(
     assign result_pair.second0 = result_second[11:0];
     assign result_pair.index1 = result_index[23:12];
     assign result_pair.second1 = result_second[23:12];
-    assign result_pair.stamp0 = result_stamp[15:0];
-    assign result_pair.stamp1 = result_stamp[31:16];
-    assign result_pair.word0 = result_word[127:0];
-    assign result_pair.word1 = result_word[255:128];
+    assign result_pair.parked0 = result_parked[4:0];
+    assign result_pair.parked1 = result_parked[9:5];
 
     // Every pair from the map takes a place, because the queue's controls
     // must not wait for the compare. A pair whose lanes all missed or went to
@@ -210,16 +213,41 @@ module qt_xbar #(
     end
 
     // A queue that empties takes the arriving pair into the head. The head's
-    // lane flags count only while head_present is set.
+    // lane flags count only while head_present is set. The head loads from
+    // the arriving pair only when the queue is empty and from slot 0 only
+    // when it is not, so the registered count selects the source and the
+    // late send decision drives only the load.
+    logic  queue_empty;
+    logic  head_take;
+    pair_t head_source;
+
+    assign queue_empty = queue_count == 3'd0;
+    assign head_take = (empty_after & result_present) | queue_pop;
+    assign head_source = queue_empty ? result_pair : queue_slot[0];
+    assign head_parked = {head_source.parked1, head_source.parked0};
+
     qt_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      ((empty_after & result_present) | queue_pop | reset),
+        .enable      (head_take | reset),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-        head <= empty_after ? head_of(result_pair) : head_of(queue_slot[0]);
+        head <= head_of(head_source, head_stamp, head_word);
+        taken_parked <= head_parked;
+    end
+
+    // The lanes that the head takes free their parked entries. A lane that
+    // missed or went to replay is not valid here and keeps its entry.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            taken_valid <= 2'b00;
+        end else if (head_take) begin
+            taken_valid <= queue_empty ? result_valid : queue_lanes[0];
+        end else begin
+            taken_valid <= 2'b00;
+        end
     end
 
     // The fields that steer the head have a copy of their own, away from the
@@ -249,7 +277,7 @@ module qt_xbar #(
     steer_t head_steer;
 
     always_ff @(posedge head_clk) begin
-        head_steer <= empty_after
+        head_steer <= queue_empty
                     ? steer_of(result_valid, result_first, {result_second[23:22], result_index[23:22], result_second[11:10], result_index[11:10]})
                     : steer_of(queue_lanes[0], queue_slot[0].first, {queue_slot[0].second1[11:10], queue_slot[0].index1[11:10], queue_slot[0].second0[11:10], queue_slot[0].index0[11:10]});
     end
