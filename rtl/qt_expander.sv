@@ -517,12 +517,14 @@ module qt_expander (
         .reset          (reset),
         .scan_en        (scan_en),
         .write          (parked_write),
-        .write_first    (parked_first_free),
+        .first_free     (parked_first_free),
+        .second_free    (parked_second_free),
         .first_item     (item_parked[0]),
         .second_item    (item_parked[1]),
         .head_parked    (head_parked),
         .head_stamp     (head_stamp),
         .head_word      (head_word),
+        .command_read   (head_command),
         .command_parked (window[0].parked),
         .command_word   (command_word)
     );

@@ -8,7 +8,8 @@ module qt_parked_store #(
     input  logic               scan_en,
 
     input  logic [ENTRIES-1:0] write,
-    input  logic [ENTRIES-1:0] write_first,         // the entry takes the first item, else the second
+    input  logic [ENTRIES-1:0] first_free,          // one-hot, the entry for the first item
+    input  logic [ENTRIES-1:0] second_free,         // one-hot, the entry for the second item
     input  logic [143:0]       first_item,          // stamp over word
     input  logic [143:0]       second_item,
 
@@ -16,12 +17,16 @@ module qt_parked_store #(
     output logic [31:0]        head_stamp,
     output logic [255:0]       head_word,
 
+    input  logic               command_read,
     input  logic [4:0]         command_parked,
     output logic [53:0]        command_word
 );
 
     // ENTRIES
 
+    // Only the two entries that can take an item this cycle see the item
+    // words. The others see zeros, so that the words, which change with
+    // every beat, do not toggle the inputs of every entry.
     logic [143:0]       entry [ENTRIES];
     logic [ENTRIES-1:0] entry_clk;
 
@@ -36,7 +41,7 @@ module qt_parked_store #(
         logic [143:0] held;
 
         always_ff @(posedge entry_clk[e]) begin
-            held <= write_first[e] ? first_item : second_item;
+            held <= ({144{first_free[e]}} & first_item) | ({144{second_free[e]}} & second_item);
         end
 
         assign entry[e] = held;
@@ -59,10 +64,12 @@ module qt_parked_store #(
 
     // COMMAND READ
 
+    // The window head changes every cycle, so the read is closed while the
+    // head holds no command.
     always_comb begin
         command_word = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-            if (command_parked == 5'(e)) begin
+            if (command_read && command_parked == 5'(e)) begin
                 command_word = command_word | entry[e][53:0];
             end
         end
