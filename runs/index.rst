@@ -252,7 +252,18 @@ wires are estimates. Area is the standard-cell area without the macros.
      - drop 1.148% VDD, 1.152% VSS; top DRC, LVS and routing clean
      - not recorded
 
-Records: Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
+   * - Top: item payload parked until the crossbar head, inputs isolated
+     - df93a22
+     - ``qt_top``
+     - routed, ECO stage
+     - +3.8
+     - 0
+     - +3.2
+     - 0
+     - ECO stage reports clean, sign-off DRC not run
+     - about 9,370 (placement)
+
+Records: Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
 the ECO stage (each in this folder). The slice routing figures are from

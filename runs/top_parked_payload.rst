@@ -1,0 +1,170 @@
+Top: item payload parked until the crossbar head
+===============================================
+
+In the power run of release 1.1 the top's own cells drew 24.12 mW in the
+steady window against a goal of 18.88 mW. Each lane's 128-bit word and
+16-bit stamp were written once into the issue window's payload store and
+then copied register to register with every entry: the lookup stage
+(``u_expander.stage_lane0/1``, 0.89 mW with their gates), the map's read
+stage (``u_map.read_lane0/1``, 0.69 mW), the replay staging that loaded for
+every primary lookup (``u_map.gen_staging``, 0.64 mW), the replay slots
+(0.30 mW) and the crossbar's pair queue (``u_xbar.gen_pair``, 0.29 mW).
+
+Change
+------
+
+We parked the stamp and the word from arrival until the crossbar head takes
+them (commit 8085d4e):
+
+* 26 entries of 144 bits, each behind its own clock gate, in a new module
+  ``qt_parked_store`` under the expander. The payload store of the window
+  keeps only the fingerprint and the secondary row.
+* A 5-bit entry number travels with the lane through the lookup and read
+  stages, the replay staging and slots and the pair queue.
+* The crossbar sends the numbers of the pair that its head would take to the
+  store (the arriving pair while the queue is empty, else slot 0). The
+  registered queue count now selects the head's source, and the send
+  decision drives only its load. The head puts a bind's series ID at the top
+  of its word.
+* An entry is freed when the head takes its lane (registered in the crossbar,
+  so a cycle later), when its lookup misses (from the map's staging, which
+  now loads for replayed lookups too), or when its map write or counter read
+  goes. A lane in replay keeps its entry.
+* The store is sized for the worst case in flight, so the intake never waits
+  on it: 4 window slots while items arrive, 2 arriving, 10 lanes under the
+  crossbar's five-pair issue limit and 10 in the replay staging and slots.
+
+We chose the worst-case size over a stall on a full store because it leaves
+every cycle of the bench as it was, which the bench's figures show directly.
+A testbench monitor bound to the expander (not committed) saw at most 12
+busy entries in the sustained workload, 14 in the latency, order, random
+ready and reset runs, and 17 in the full replay run, with no arrival short of
+a free entry.
+
+First layout: selects pulled into the crossbar
+----------------------------------------------
+
+Synthesis optimizes across unit borders, and it built the 26-way selects in
+``u_xbar``: 7,600 loads of the entry outputs sat in the crossbar, so all
+3,744 entry bits ran over the west map bank to the logic column. Global
+routing failed:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 9% of the die asks for more than detailed routing can
+   fill, up to 204% near (54.7, 346.6) um.
+   [INFO GRT-1286] Routing has little room in the area from (0.0, 180.7) to
+   (37.6, 374.8) um: 4758 nets must cross its edge
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The store module now carries the ``keep_hierarchy`` attribute, which keeps
+its border under synthesis while the other units stay open to it. Every load
+of an entry bit is then inside the store, and the top routed with no DRC or
+antenna fault.
+
+Second layout: power higher than before
+---------------------------------------
+
+The copies went, but the own cells drew 24.76 mW, 0.63 mW more than before.
+The store's input selects and entries drew 3.67 mW. Every entry's input
+select followed the item words, which change with every beat, so 3,744 select
+cells and flop inputs toggled each cycle. The command read followed the
+window head, which shifts every cycle.
+
+Refinement: isolated store inputs
+---------------------------------
+
+Only the two entries that can take an item this cycle see the item words,
+and the others see zeros. The command read is closed while the window head
+holds no command. Both gates come from registers (the busy flags and the head
+slot), so neither lies on a late path.
+
+Results
+-------
+
+The locked bench, ``make xcheck`` and ``make query-reset`` pass on every
+version, and the bench's figures are those of the run before the change:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   figures: bench_steady_start_ns=8759.7 bench_steady_end_ns=11424
+   bench_sustained_updates_per_cycle=1.731 bench_cycles=13072
+   bench_entry_to_record_cycles=16 bench_slice_updates_per_cycle=1.532
+
+Power is ``signoff run --only power`` on the ECO stage's layout, with each
+slice typed in at 27.21 mW, in the steady window (mW). The baseline is the
+same measurement on ec28435.
+
+===================================== ========= ========== ==========
+figure                                ec28435   parked     isolated
+===================================== ========= ========== ==========
+whole block                           155.34    155.93     153.11
+top's own cells                       24.12     24.76      21.94
+clock                                 5.47      5.27       5.26
+sequential                            8.44      7.10       6.38
+combinational, leakage included       10.21     12.39      10.30
+===================================== ========= ========== ==========
+
+By group, from the power run's instance table (mW):
+
+========================================== ========= ========== ==========
+group                                      ec28435   parked     isolated
+========================================== ========= ========== ==========
+``u_expander.stage_lane0/1`` and gates     0.89      0.18       0.17
+``u_expander.gen_payload``                 0.83      0.13       0.13
+``u_map.read_lane0/1`` and gates           0.69      0.15       0.16
+``u_map.gen_staging``                      0.64      0.15       0.14
+``u_map.gen_replay_slot``                  0.30      0.07       0.07
+``u_xbar.gen_pair``                        0.29      0.06       0.06
+other logic of expander, map, crossbar     3.44      2.43       2.22
+parked entries and their gates             0         1.37       0.77
+parked selects                             0         2.29       0.89
+parked busy flags                          0         0.05       0.05
+``u_xbar.head`` and steering               0.73      0.84       0.82
+repair buffers ``load_slew*``              4.82      5.12       4.45
+timing buffers (rebuffer, wire, remap)     0.62      1.34       1.61
+clock trunk and ungated leaves             2.85      3.07       3.18
+gated clock branches                       2.40      1.87       1.79
+========================================== ========= ========== ==========
+
+Timing from the layout reports (ps), and cells:
+
+========================================== ========= ========== ==========
+figure                                     ec28435   parked     isolated
+========================================== ========= ========== ==========
+setup at SS, ECO stage                     +12.7     +4.9       +3.8
+hold at FF, ECO stage                      +8.7      +7.3       +3.2
+setup at SS, routed                        +11.5     -8.4       +5.6
+hold at FF, routed                         +8.7      +7.9       +2.1
+``clk`` spread at SS, routed               27.2      41.6       55.7
+cells at synthesis                         38,405    43,738     39,030
+registers at synthesis                     15,842    15,732     15,732
+cells of the ECO netlist                   50,164    57,805     50,888
+clock gates                                109       135        135
+========================================== ========= ========== ==========
+
+In the first routed layout the worst setup path after the ECO ran from the
+crossbar's queue count through the pointer select and the store's decode to
+the head (+4.9 ps), with five repair buffers on a decode line. In the second
+the worst paths are ``in_data`` to the ingress boundary registers (+3.8 ps),
+whose clock arrives early, and the worst hold is ``q_req_index`` at FF
+(+3.2 ps). The register count is nearly unchanged: the 3,744 parked bits
+replace about 3,200 bits that travelled and the 864 wide bits of the
+window's payload store.
+
+Not checked
+-----------
+
+* The own cells still miss their goal: 21.94 mW against 18.88 mW.
+* The routed ``clk`` spread at SS is 55.7 ps in the layout that we measured,
+  over the top's budget of 30 ps. We did not run the sign-off clock check or
+  look into which branches moved, so the layout is not ready for sign-off.
+* Hold at FF is down to +3.2 ps.
+* No sign-off run beyond the bench and power was made: no mutants, coverage,
+  gate-level simulation, equivalence, drop, DRC or LVS. The ECO stage's DRC
+  and antenna reports are empty.
+* The monitor of the store's use is a scratch bench and is not part of the
+  project. The store's overflow assertion (``parked_room``) is not checked by
+  the bench, which runs without assertions.
+* Revision C was not built.
