@@ -98,13 +98,13 @@ entries are always free for them. The lane select reads the payload through
 the pointer, which adds one AND-OR level between the pick and the lane
 registers and none to the pick.
 
-The stamp and the word of an item are parked in one of 26 entries of 144 bits,
+The stamp and the word of an item are parked in one of 16 entries of 144 bits,
 each behind its own clock gate, from arrival until the crossbar head takes
-them. Only the 5-bit entry number travels with the lane through the lookup and
+them. Only the 4-bit entry number travels with the lane through the lookup and
 read stages, the replay staging and slots and the crossbar's pair queue. The
 crossbar sends the numbers of the pair that its head would take (the arriving
 pair while its queue is empty, else queue slot 0) to the store, and the head
-loads the stamp and the word through a 26-way select. A parked entry is freed
+loads the stamp and the word through a 16-way select. A parked entry is freed
 in these cases:
 
 * the crossbar head takes its lane (the release is registered in the crossbar
@@ -114,25 +114,33 @@ in these cases:
 
 A lane that goes to replay keeps its entry until its replayed lookup reaches
 the head or misses. Binds are freed by the head, which places the series ID in
-the top of the word and zeros below it. The store is sized for the worst case
-in flight, so the intake never waits on it:
+the top of the word and zeros below it. Commands read their fields through the
+number of the window head's entry.
 
-=============================================== =======
-holder                                          entries
-=============================================== =======
-window, while items arrive                      4
-arriving pair                                   2
-lookup and read stages, pair queue and head     10
-replay staging and replay slots                 10
-total                                           26
-=============================================== =======
+The window takes items only while two entries are free. The flag is
+registered from the next cycle's busy flags, so it is exact and adds no
+cycle, and it joins the window's own room flag towards the ingress. No holder
+of an entry waits for the intake, so a held intake always resumes. The worst
+case in flight would need 26 entries: four window slots while items arrive,
+the arriving pair, ten lanes under the crossbar's issue limit of five pairs
+and ten in the replay staging and slots. A monitor on the bench's runs saw
+far fewer:
 
-The crossbar's issue limit of five pairs covers the lookup and read stages,
-the queue and the head, and the pair whose release is still on its way back
-is the head's pair. Commands read their fields through the number of the
-window head's entry. The entries and both selects form ``qt_parked_store``,
-which keeps its border through synthesis, so that only the selected words
-cross the west map bank to the head.
+=========================== ============ ==========================
+run                         most busy    cycles with the intake held
+=========================== ============ ==========================
+sustained workload          12           0
+latency and peak banks      14           0
+order and bind backlog      14           0
+counters                    15           2
+replay load and full replay 16           1,910
+=========================== ============ ==========================
+
+The sustained rate and the latency are therefore those of a store of 26.
+
+The entries and both selects form ``qt_parked_store``, which keeps its border
+through synthesis, so that only the selected words cross the west map bank to
+the head.
 
 Map lookup
 ~~~~~~~~~~

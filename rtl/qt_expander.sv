@@ -19,7 +19,7 @@ module qt_expander (
     input  logic [3:0]   replay_bank_next,    // one-hot
     input  logic [10:0]  replay_row,
     input  logic [5:0]   replay_fingerprint,
-    input  logic [4:0]   replay_parked,
+    input  logic [3:0]   replay_parked,
     output logic         issue_open_next,
     input  logic         replay_staged,
 
@@ -30,13 +30,13 @@ module qt_expander (
     input  logic         slices_ready,
     input  logic         counter_reply_done,
 
-    input  logic [9:0]   head_parked,         // five bits a lane
+    input  logic [7:0]   head_parked,         // four bits a lane
     output logic [31:0]  head_stamp,
     output logic [255:0] head_word,
     input  logic [1:0]   taken_valid,
-    input  logic [9:0]   taken_parked,
+    input  logic [7:0]   taken_parked,
     input  logic [1:0]   dropped_valid,
-    input  logic [9:0]   dropped_parked,
+    input  logic [7:0]   dropped_parked,
 
     output logic [3:0]   map_enable,
     output logic [3:0]   map_write,
@@ -49,7 +49,7 @@ module qt_expander (
     output logic [7:0]   lookup_bank,         // one-hot, four bits a lane
     output logic [11:0]  lookup_fingerprint,
     output logic [21:0]  lookup_secondary_row,
-    output logic [9:0]   lookup_parked,
+    output logic [7:0]   lookup_parked,
     output logic [11:0]  bind_index,
 
     output logic         config_done,
@@ -61,7 +61,7 @@ module qt_expander (
     localparam int WINDOW_SLOTS = 6;
     localparam int PICK_SLOTS = 4;
     localparam int PAYLOAD_ENTRIES = WINDOW_SLOTS;
-    localparam int PARKED_ENTRIES = 26;
+    localparam int PARKED_ENTRIES = 16;
 
     localparam logic [1:0] KIND_ENTRY = 2'd0;
     localparam logic [1:0] KIND_MAP_WRITE = 2'd1;
@@ -73,7 +73,7 @@ module qt_expander (
         logic [3:0]                 bank;       // one-hot
         logic [10:0]                row;
         logic [PAYLOAD_ENTRIES-1:0] pointer;    // one-hot payload entry
-        logic [4:0]                 parked;     // parked entry
+        logic [3:0]                 parked;     // parked entry
     } slot_t;
 
     typedef struct packed {
@@ -90,7 +90,7 @@ module qt_expander (
         logic [3:0]  bank;
         logic [5:0]  fingerprint;
         logic [10:0] secondary_row;
-        logic [4:0]  parked;
+        logic [3:0]  parked;
     } lane_t;
 
     // LOCAL RESET
@@ -168,8 +168,8 @@ module qt_expander (
 
     logic [PAYLOAD_ENTRIES-1:0] first_free;
     logic [PAYLOAD_ENTRIES-1:0] second_free;
-    logic [4:0]                 parked_first;
-    logic [4:0]                 parked_second;
+    logic [3:0]                 parked_first;
+    logic [3:0]                 parked_second;
 
     always_comb begin
         item[0] = incoming_valid[0] ? incoming[0] : incoming[1];
@@ -194,9 +194,10 @@ module qt_expander (
     logic [2:0]              occupancy;
     logic [2:0]              occupancy_next;
     logic [WINDOW_SLOTS-1:0] occupied;           // slot i holds an item, kept beside the count
+    logic                    parked_room;        // two parked entries free
 
 
-    assign window_room = occupancy <= 3'(WINDOW_SLOTS - 2);
+    assign window_room = occupancy <= 3'(WINDOW_SLOTS - 2) && parked_room;
 
     // ISSUE LIMIT
 
@@ -457,13 +458,10 @@ module qt_expander (
     // and stay there until the crossbar head takes them, so only the entry's
     // number travels with the lane through the map and the pair queue. An
     // entry is freed when the head takes its lane, when its lookup misses or
-    // when its command goes. Binds are freed by the head like entries. The
-    // store is sized for every holder at once, so the intake never waits on
-    // it: four window slots while items arrive, ten lanes under the
-    // crossbar's five-pair issue limit (the lookup and read stages, the queue
-    // and the head's pair, whose release is registered on its way back), ten
-    // in the replay staging and slots, and the two entries of the arriving
-    // pair.
+    // when its command goes. Binds are freed by the head like entries. Items
+    // are taken only while two entries are free. The sustained workload holds
+    // at most 12 entries, so 16 leave its intake alone, and only a long run
+    // of replays waits on the store.
     logic [PARKED_ENTRIES-1:0] parked_busy;
     logic [PARKED_ENTRIES-1:0] parked_first_free;
     logic [PARKED_ENTRIES-1:0] parked_second_free;
@@ -479,10 +477,10 @@ module qt_expander (
         for (int e = 0; e < PARKED_ENTRIES; e++) begin
             if (!parked_busy[e] && parked_first_free == '0) begin
                 parked_first_free[e] = 1'b1;
-                parked_first = 5'(e);
+                parked_first = 4'(e);
             end else if (!parked_busy[e] && parked_second_free == '0) begin
                 parked_second_free[e] = 1'b1;
-                parked_second = 5'(e);
+                parked_second = 4'(e);
             end
         end
     end
@@ -491,25 +489,45 @@ module qt_expander (
 
     always_comb begin
         for (int e = 0; e < PARKED_ENTRIES; e++) begin
-            parked_release[e] = (command_release && window[0].parked == 5'(e))
-                              || (taken_valid[0] && taken_parked[4:0] == 5'(e))
-                              || (taken_valid[1] && taken_parked[9:5] == 5'(e))
-                              || (dropped_valid[0] && dropped_parked[4:0] == 5'(e))
-                              || (dropped_valid[1] && dropped_parked[9:5] == 5'(e));
+            parked_release[e] = (command_release && window[0].parked == 4'(e))
+                              || (taken_valid[0] && taken_parked[3:0] == 4'(e))
+                              || (taken_valid[1] && taken_parked[7:4] == 4'(e))
+                              || (dropped_valid[0] && dropped_parked[3:0] == 4'(e))
+                              || (dropped_valid[1] && dropped_parked[7:4] == 4'(e));
+        end
+    end
+
+    // The room flag is taken from the next busy flags, so it is exact.
+    logic [PARKED_ENTRIES-1:0] parked_busy_next;
+    logic                      one_free_next;
+    logic                      two_free_next;
+
+    assign parked_busy_next = (parked_busy & ~parked_release) | parked_write;
+
+    always_comb begin
+        one_free_next = 1'b0;
+        two_free_next = 1'b0;
+        for (int e = 0; e < PARKED_ENTRIES; e++) begin
+            if (!parked_busy_next[e]) begin
+                two_free_next = two_free_next | one_free_next;
+                one_free_next = 1'b1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             parked_busy <= '0;
+            parked_room <= 1'b1;
         end else begin
-            parked_busy <= (parked_busy & ~parked_release) | parked_write;
+            parked_busy <= parked_busy_next;
+            parked_room <= two_free_next;
         end
     end
 
     // The store module keeps its border through synthesis. Optimized across
-    // it, the 26-way selects were pulled into the crossbar, and all 3,744
-    // entry bits crossed the west map bank, which the router could not fit.
+    // it, the selects were pulled into the crossbar, and every entry bit
+    // crossed the west map bank, more wires than the router could fit there.
     qt_parked_store #(
         .ENTRIES (PARKED_ENTRIES)
     ) u_parked (
@@ -812,6 +830,6 @@ module qt_expander (
         end
     end
 
-    parked_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) (reset_mark === 16'hc3a5) |-> ((|incoming_valid) -> parked_first_free != '0) && ((&incoming_valid) -> parked_second_free != '0));
+    parked_entry_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) (reset_mark === 16'hc3a5) |-> ((|incoming_valid) -> parked_first_free != '0) && ((&incoming_valid) -> parked_second_free != '0));
 
 endmodule

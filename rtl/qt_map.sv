@@ -15,7 +15,7 @@ module qt_map (
     input  logic [7:0]   lookup_bank,         // one-hot, four bits a lane
     input  logic [11:0]  lookup_fingerprint,
     input  logic [21:0]  lookup_secondary_row,
-    input  logic [9:0]   lookup_parked,       // five bits a lane
+    input  logic [7:0]   lookup_parked,       // four bits a lane
     input  logic [11:0]  bind_index,
 
     output logic [1:0]   read_valid,
@@ -27,17 +27,17 @@ module qt_map (
     output logic [23:0]  result_index,        // index of slot 0, or of the bind
     output logic [23:0]  result_second,       // index of slot 1
     output logic [1:0]   result_first,        // slot 0 matched, or a bind: take result_index
-    output logic [9:0]   result_parked,
+    output logic [7:0]   result_parked,
 
     output logic         replay_valid_next,
     output logic [3:0]   replay_bank_next,
     output logic [10:0]  replay_row,
     output logic [5:0]   replay_fingerprint,
-    output logic [4:0]   replay_parked,
+    output logic [3:0]   replay_parked,
     input  logic         issue_open_next,
     output logic         replay_staged,
     output logic [1:0]   dropped_valid,
-    output logic [9:0]   dropped_parked,
+    output logic [7:0]   dropped_parked,
 
     output logic [1:0]   misses_add,
     output logic [1:0]   replays_add
@@ -52,14 +52,14 @@ module qt_map (
         logic [3:0]  bank;
         logic [5:0]  fingerprint;
         logic [10:0] secondary_row;
-        logic [4:0]  parked;
+        logic [3:0]  parked;
     } lane_t;
 
     typedef struct packed {
         logic [3:0]  bank;
         logic [10:0] row;
         logic [5:0]  fingerprint;
-        logic [4:0]  parked;
+        logic [3:0]  parked;
     } replay_t;
 
     // LOCAL RESET
@@ -142,7 +142,7 @@ module qt_map (
         read_lane0.bank <= lookup_bank[3:0];
         read_lane0.fingerprint <= lookup_fingerprint[5:0];
         read_lane0.secondary_row <= lookup_secondary_row[10:0];
-        read_lane0.parked <= lookup_parked[4:0];
+        read_lane0.parked <= lookup_parked[3:0];
         read_bind_index <= bind_index;
     end
 
@@ -150,7 +150,7 @@ module qt_map (
         read_lane1.bank <= lookup_bank[7:4];
         read_lane1.fingerprint <= lookup_fingerprint[11:6];
         read_lane1.secondary_row <= lookup_secondary_row[21:11];
-        read_lane1.parked <= lookup_parked[9:5];
+        read_lane1.parked <= lookup_parked[7:4];
     end
 
     assign read_lane[0] = read_lane0;
@@ -202,7 +202,7 @@ module qt_map (
         assign replay[k] = read_valid[k] & ~lane_bind[k] & ~lane_secondary[k] & ~hit[k] & overflow[k];
         assign miss[k] = read_valid[k] & ~lane_bind[k] & ~hit[k] & (lane_secondary[k] | ~overflow[k]);
         assign result_valid[k] = read_valid[k] & (lane_bind[k] | hit[k]);
-        assign result_parked[5*k +: 5] = read_lane[k].parked;
+        assign result_parked[4*k +: 4] = read_lane[k].parked;
     end
 
     assign result_present = |read_valid;

@@ -1,7 +1,7 @@
 // Parked stamps and words of the issue window's items, and their reads.
 (* keep_hierarchy *)
 module qt_parked_store #(
-    parameter int ENTRIES = 26
+    parameter int ENTRIES = 16
 ) (
     input  logic               clk,
     input  logic               reset,
@@ -13,12 +13,12 @@ module qt_parked_store #(
     input  logic [143:0]       first_item,          // stamp over word
     input  logic [143:0]       second_item,
 
-    input  logic [9:0]         head_parked,         // five bits a lane
+    input  logic [7:0]         head_parked,         // four bits a lane
     output logic [31:0]        head_stamp,
     output logic [255:0]       head_word,
 
     input  logic               command_read,
-    input  logic [4:0]         command_parked,
+    input  logic [3:0]         command_parked,
     output logic [53:0]        command_word
 );
 
@@ -54,7 +54,7 @@ module qt_parked_store #(
         head_word = '0;
         for (int k = 0; k < 2; k++) begin
             for (int e = 0; e < ENTRIES; e++) begin
-                if (head_parked[5*k +: 5] == 5'(e)) begin
+                if (head_parked[4*k +: 4] == 4'(e)) begin
                     head_stamp[16*k +: 16] = head_stamp[16*k +: 16] | entry[e][143:128];
                     head_word[128*k +: 128] = head_word[128*k +: 128] | entry[e][127:0];
                 end
@@ -69,7 +69,7 @@ module qt_parked_store #(
     always_comb begin
         command_word = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-            if (command_read && command_parked == 5'(e)) begin
+            if (command_read && command_parked == 4'(e)) begin
                 command_word = command_word | entry[e][53:0];
             end
         end

@@ -125,7 +125,7 @@ module qt_top (
     logic [3:0]   replay_bank_next;
     logic [10:0]  replay_row;
     logic [5:0]   replay_fingerprint;
-    logic [4:0]   replay_parked;
+    logic [3:0]   replay_parked;
     logic         issue_open_next;
     logic [1:0]   read_valid;
     logic         read_bind;
@@ -134,13 +134,13 @@ module qt_top (
     logic         slices_ready;
     logic         replay_staged;
     logic         band_reply_done;
-    logic [9:0]   head_parked;
+    logic [7:0]   head_parked;
     logic [31:0]  head_stamp;
     logic [255:0] head_word;
     logic [1:0]   taken_valid;
-    logic [9:0]   taken_parked;
+    logic [7:0]   taken_parked;
     logic [1:0]   dropped_valid;
-    logic [9:0]   dropped_parked;
+    logic [7:0]   dropped_parked;
     logic [3:0]   map_enable;
     logic [3:0]   map_write;
     logic [43:0]  map_row;
@@ -151,7 +151,7 @@ module qt_top (
     logic [7:0]   lookup_bank;
     logic [11:0]  lookup_fingerprint;
     logic [21:0]  lookup_secondary_row;
-    logic [9:0]   lookup_parked;
+    logic [7:0]   lookup_parked;
     logic [11:0]  bind_index;
     logic         config_done;
     logic         snapshot_request;
@@ -216,7 +216,7 @@ module qt_top (
     logic [23:0]  result_index;
     logic [23:0]  result_second;
     logic [1:0]   result_first;
-    logic [9:0]   result_parked;
+    logic [7:0]   result_parked;
     logic [1:0]   misses_add;
     logic [1:0]   replays_add;
 

@@ -14,12 +14,12 @@ module qt_xbar #(
     input  logic [23:0]            result_index,
     input  logic [23:0]            result_second,
     input  logic [1:0]             result_first,
-    input  logic [9:0]             result_parked,        // five bits a lane
-    output logic [9:0]             head_parked,
+    input  logic [7:0]             result_parked,        // four bits a lane
+    output logic [7:0]             head_parked,
     input  logic [31:0]            head_stamp,
     input  logic [255:0]           head_word,
     output logic [1:0]             taken_valid,          // lanes that the head took last cycle
-    output logic [9:0]             taken_parked,
+    output logic [7:0]             taken_parked,
     output logic [2:0]             pair_free_next,       // bit k: at least k+1 pairs free next cycle, sends aside
     output logic                   drained,
     output logic                   slices_ready,
@@ -82,8 +82,8 @@ module qt_xbar #(
         logic [11:0]  second0;
         logic [11:0]  index1;
         logic [11:0]  second1;
-        logic [4:0]   parked0;
-        logic [4:0]   parked1;
+        logic [3:0]   parked0;
+        logic [3:0]   parked1;
     } pair_t;
 
     // The head and the band registers keep the slice-local indexes only.
@@ -163,8 +163,8 @@ module qt_xbar #(
     assign result_pair.second0 = result_second[11:0];
     assign result_pair.index1 = result_index[23:12];
     assign result_pair.second1 = result_second[23:12];
-    assign result_pair.parked0 = result_parked[4:0];
-    assign result_pair.parked1 = result_parked[9:5];
+    assign result_pair.parked0 = result_parked[3:0];
+    assign result_pair.parked1 = result_parked[7:4];
 
     // Every pair from the map takes a place, because the queue's controls
     // must not wait for the compare. A pair whose lanes all missed or went to
