@@ -263,6 +263,17 @@ wires are estimates. Area is the standard-cell area without the macros.
      - ECO stage reports clean, sign-off DRC not run
      - about 9,370 (placement)
 
+   * - Top: parked store of 16 entries, intake held while it is full
+     - a8d3357
+     - ``qt_top``
+     - routed, ECO stage
+     - +14.0
+     - 0
+     - +7.4
+     - 0
+     - ECO stage reports clean, sign-off DRC not run
+     - about 8,370 (placement)
+
 Records: Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
