@@ -88,15 +88,59 @@ picked on another bank.
 
 The window holds six items in age order, and its slots shift when an older item
 leaves. A slot keeps only what the pick, the barrier and the map address read
-every cycle (kind, primary bank and row) and a one-hot pointer to one of six
-payload entries. The entries hold the word, stamp, fingerprint and secondary
-row, each behind its own clock gate, and stay in place from arrival to issue.
-An arriving item is written into a free entry, and the entry is free again from
-the cycle after its item is issued or taken as a command. The window takes
-items only while it holds four or fewer, so two entries are always free for
-them. The lane select and every command read their payload through the
-pointer, which adds one AND-OR level between the pick and the lane registers
-and none to the pick.
+every cycle (kind, primary bank and row), a one-hot pointer to one of six
+payload entries and the number of its parked entry. The payload entries hold
+the fingerprint and secondary row, each behind its own clock gate, and stay in
+place from arrival to issue. An arriving item is written into a free entry,
+and the entry is free again from the cycle after its item is issued or taken
+as a command. The window takes items only while it holds four or fewer, so two
+entries are always free for them. The lane select reads the payload through
+the pointer, which adds one AND-OR level between the pick and the lane
+registers and none to the pick.
+
+The stamp and the word of an item are parked in one of 16 entries of 144 bits,
+each behind its own clock gate, from arrival until the crossbar head takes
+them. Only the 4-bit entry number travels with the lane through the lookup and
+read stages, the replay staging and slots and the crossbar's pair queue. The
+crossbar sends the numbers of the pair that its head would take (the arriving
+pair while its queue is empty, else queue slot 0) to the store, and the head
+loads the stamp and the word through a 16-way select. A parked entry is freed
+in these cases:
+
+* the crossbar head takes its lane (the release is registered in the crossbar
+  and reaches the store a cycle later),
+* its lookup misses, primary or replayed (from the map's staging register),
+* its map write or counter read goes.
+
+A lane that goes to replay keeps its entry until its replayed lookup reaches
+the head or misses. Binds are freed by the head, which places the series ID in
+the top of the word and zeros below it. Commands read their fields through the
+number of the window head's entry.
+
+The window takes items only while two entries are free. The flag is
+registered from the next cycle's busy flags, so it is exact and adds no
+cycle, and it joins the window's own room flag towards the ingress. No holder
+of an entry waits for the intake, so a held intake always resumes. The worst
+case in flight would need 26 entries: four window slots while items arrive,
+the arriving pair, ten lanes under the crossbar's issue limit of five pairs
+and ten in the replay staging and slots. A monitor on the bench's runs saw
+far fewer:
+
+=========================== ============ ==========================
+run                         most busy    cycles with the intake held
+=========================== ============ ==========================
+sustained workload          12           0
+latency and peak banks      14           0
+order and bind backlog      14           0
+counters                    15           2
+replay load and full replay 16           1,910
+=========================== ============ ==========================
+
+The sustained rate and the latency are therefore those of a store of 26.
+
+The entries and both selects form ``qt_parked_store``, which keeps its border
+through synthesis, so that only the selected words cross the west map bank to
+the head.
 
 Map lookup
 ~~~~~~~~~~
