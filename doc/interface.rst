@@ -313,6 +313,9 @@ Slice flow control:
   room for every answer, so ``answer_valid`` has no ready.
 * Lane 0 carries the older operation. When both lanes are valid the slice
   enqueues lane 0 first.
+* ``lane_bind``, ``lane_index``, ``lane_stamp`` and ``lane_word`` of lane k
+  are read only while ``lane_valid[k]`` is set. At other times they can hold
+  the data of an earlier operation.
 
 Idle and record timing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -117,6 +117,13 @@ credit counter for each slice, loaded with ``SLICE_QUEUE_DEPTH``. A pair moves
 as a unit, and a missing credit for either entry holds both lanes and the
 entries behind them.
 
+The transit register of a band is split by lane, each half behind its own
+clock gate. Lane k loads only while lane k of the head goes to a slice of that
+band, which the registered steering of the head tells early in the cycle. The
+bind flag goes with lane 0. A waiting pair is loaded again in every cycle
+until it is sent, and the other lane keeps older data, which the slice does not
+read without its ``lane_valid`` bit.
+
 Egress
 ~~~~~~
 

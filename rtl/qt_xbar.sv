@@ -97,14 +97,10 @@ module qt_xbar #(
     } head_t;
 
     typedef struct packed {
-        logic         binding;
-        logic [9:0]   index0;
-        logic [9:0]   index1;
-        logic [15:0]  stamp0;
-        logic [15:0]  stamp1;
-        logic [127:0] word0;
-        logic [127:0] word1;
-    } band_t;
+        logic [9:0]   index;
+        logic [15:0]  stamp;
+        logic [127:0] word;
+    } lane_t;
 
     function automatic head_t head_of(input pair_t pair);
         head_t head;
@@ -345,37 +341,37 @@ module qt_xbar #(
 
     // BANDS
 
-    band_t      band_pair [2];
-    band_t      head_out;
+    lane_t      head_lane [2];
     logic [7:0] lane_go;                        // two lanes a slice, sent this cycle
-    logic [1:0] band_load;
-    logic [1:0] band_clk;
+    logic [3:0] lane_load;                      // two lanes a band
+    logic [3:0] lane_clk;
     logic [3:0] idle_seen;
     logic [3:0] init_done_seen;
 
-    // The band registers take the head whenever it holds a lane of their
-    // band, sent or not, so that the late send decision reaches the bands
-    // only as the eight lane flags. A pair that waits is loaded again.
+    // Each lane of a band register takes its lane of the head whenever that
+    // lane goes to a slice of the band, sent or not, so that the late send
+    // decision reaches the bands only as the eight lane flags. A pair that
+    // waits is loaded again. The other lane keeps older data, which no slice
+    // reads without its lane_valid.
     for (genvar k = 0; k < 2; k++) begin : gen_lane_go
         for (genvar t = 0; t < 4; t++) begin : gen_slice
             assign lane_go[2*t+k] = send && head_to[k][t];
         end
     end
 
-    assign head_out.binding = head.binding;
-    assign head_out.index0 = head.first[0] ? head.index0 : head.second0;
-    assign head_out.index1 = head.first[1] ? head.index1 : head.second1;
-    assign head_out.stamp0 = head.stamp0;
-    assign head_out.stamp1 = head.stamp1;
-    assign head_out.word0 = head.word0;
-    assign head_out.word1 = head.word1;
+    assign head_lane[0].index = head.first[0] ? head.index0 : head.second0;
+    assign head_lane[0].stamp = head.stamp0;
+    assign head_lane[0].word = head.word0;
+    assign head_lane[1].index = head.first[1] ? head.index1 : head.second1;
+    assign head_lane[1].stamp = head.stamp1;
+    assign head_lane[1].word = head.word1;
 
     // Every register that meets a slice port stands in the band of its
     // slice, and band b serves slices 2b and 2b+1.
     for (genvar b = 0; b < 2; b++) begin : gen_band
         logic       reset_transit;
         logic       band_reset;
-        band_t     held;
+        logic       bind_held;                  // the bind flag goes with lane 0
         logic [3:0] lane_valid;                 // two lanes for each slice of the band
         logic [1:0] slice_reset_held;
         logic [1:0] query_valid_held;
@@ -397,28 +393,32 @@ module qt_xbar #(
         assign slice_reset[2*b +: 2] = slice_reset_held;
 
         // Lane registers
-        assign band_load[b] = head_present && (|head_to[0][2*b +: 2] || |head_to[1][2*b +: 2]);
+        for (genvar k = 0; k < 2; k++) begin : gen_lane
+            lane_t held;
 
-        qt_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (band_load[b] | band_reset),
-            .test_enable (scan_en),
-            .gated_clk   (band_clk[b])
-        );
+            assign lane_load[2*b+k] = head_present && |head_to[k][2*b +: 2];
 
-        always_ff @(posedge band_clk[b]) begin
-            held <= head_out;
+            qt_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (lane_load[2*b+k] | band_reset),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[2*b+k])
+            );
+
+            always_ff @(posedge lane_clk[2*b+k]) begin
+                held <= head_lane[k];
+            end
+
+            assign band_index[20*b+10*k +: 10] = held.index;
+            assign band_stamp[32*b+16*k +: 16] = held.stamp;
+            assign band_word[256*b+128*k +: 128] = held.word;
         end
 
-        assign band_pair[b] = held;
+        always_ff @(posedge lane_clk[2*b]) begin
+            bind_held <= head.binding;
+        end
 
-        assign band_bind[b] = band_pair[b].binding;
-        assign band_index[20*b +: 10] = band_pair[b].index0;
-        assign band_index[20*b+10 +: 10] = band_pair[b].index1;
-        assign band_stamp[32*b +: 16] = band_pair[b].stamp0;
-        assign band_stamp[32*b+16 +: 16] = band_pair[b].stamp1;
-        assign band_word[256*b +: 128] = band_pair[b].word0;
-        assign band_word[256*b+128 +: 128] = band_pair[b].word1;
+        assign band_bind[b] = bind_held;
 
         always_ff @(posedge clk) begin
             if (band_reset) begin
