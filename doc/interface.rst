@@ -734,7 +734,7 @@ Stage plan (cycle at whose end the entry is registered):
    * - 4
      - fingerprint compare; crossbar launch registers
    * - 5
-     - crossbar transit register in the band
+     - crossbar transit register
    * - 6
      - slice queue
    * - 7

@@ -40,7 +40,7 @@ cycle unit                     registered at the end of the cycle
 2     ``qt_expander``          pair pick, map address registers
 3     ``qt_map``               address reaches the bank and is captured
 4     ``qt_map``, ``qt_xbar``  fingerprint compare, crossbar launch registers
-5     ``qt_xbar``              transit register in the band
+5     ``qt_xbar``              lane registers beside the head
 6     ``qt_slice_queue``       slice queue entry
 7     ``qt_slice_pick``        pick, state address registers
 8     ``qt_state_ram``         state bank captures the address
@@ -112,7 +112,7 @@ Crossbar
 ~~~~~~~~
 
 ``qt_xbar`` launches the two lanes from the logic column between the map banks
-to a transit register in each band and from there to the slices. It keeps a
+into a transit register for each band and from there to the slices. It keeps a
 credit counter for each slice, loaded with ``SLICE_QUEUE_DEPTH``. A pair moves
 as a unit, and a missing credit for either entry holds both lanes and the
 entries behind them.
@@ -469,17 +469,26 @@ pick and the record buffer. All slice signal pins lie on one edge, inputs on
 its west half and outputs on its east half. The slices of the upper row are
 mirrored (MX), so each slice faces its band.
 
-Bands. A band carries the two lanes once (about 310 wires) and fans them out to
-its two slices at the transit registers, which sit at mid-length. It also
+Bands. A band carries the two lanes once (about 310 wires) from their transit
+registers in the logic column and fans them out to its two slices. It also
 carries two record streams (260), two answer streams (278) and the query,
 snapshot and credit wires, about 900 in all. At pitches of 48 nm on M4 and
 64 nm on M6, a 55 um band offers about 1,150 and 860 tracks, so the wires take
 under half of them. The rest is left for the M6 supply straps, the local wiring
-of the transit registers and detours.
+of the band registers and detours.
+
+The lane transit registers of both bands stand beside the head at mid-height
+in the logic column, not in the bands. The head's data changes with every
+pair and now reaches them on short wires, while the long wires to a band
+change only when a lane goes to that band. With the registers in the bands,
+the head's data crossed the die to both bands for every pair. Their wires now
+cross the die in one cycle, from the logic column to the slice pins, with up
+to 202 ps (``lane_word``) and 259 ps (``lane_index``) of slice input setup at
+the slow corner.
 
 Map. The map banks stand as two columns of two, 333 um tall, with their pin
-edges facing a logic column between them that holds the fingerprint compare
-and the crossbar launch registers. The west column is mirrored (MY). From the
+edges facing a logic column between them that holds the fingerprint compare,
+the crossbar launch registers and the lane transit registers. The west column is mirrored (MY). From the
 logic column the lanes run north and south into the bands.
 
 East region. It holds the egress merge, the output buffer beside the ``out_``

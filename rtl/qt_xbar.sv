@@ -1,4 +1,4 @@
-// Crossbar pair queue, slice credits and the band registers at the slice ports and across the die.
+// Crossbar pair queue, slice credits, lane transit registers and the band registers at the slice ports.
 module qt_xbar #(
     parameter int SLICE_QUEUE_DEPTH = 8,
     parameter int EVENT_WIDTH = 29
@@ -366,8 +366,9 @@ module qt_xbar #(
     assign head_lane[1].stamp = head.stamp1;
     assign head_lane[1].word = head.word1;
 
-    // Every register that meets a slice port stands in the band of its
-    // slice, and band b serves slices 2b and 2b+1.
+    // Band b serves slices 2b and 2b+1. The lane registers of both bands stand
+    // with the head in the logic column, and every other register that meets
+    // a slice port stands in the band of its slice.
     for (genvar b = 0; b < 2; b++) begin : gen_band
         logic       reset_transit;
         logic       band_reset;

@@ -39,6 +39,7 @@ proc assign {region patterns} {
 
 assign ingress u_ingress.*
 assign expander u_expander.*
+assign crossbar_lanes {u_xbar.head?* u_xbar.gen_band?*?.gen_lane* u_xbar.gen_band?*?.bind_held*}
 assign north_band {u_xbar.gen_band?0?* u_xbar.gen_answer?0?* u_xbar.gen_answer?1?*}
 assign south_band {u_xbar.gen_band?1?* u_xbar.gen_answer?2?* u_xbar.gen_answer?3?*}
 assign map {u_map.* u_xbar.*}
@@ -179,7 +180,9 @@ proc port_far {inst x1 y1 x2 y2} {
     return 0
 }
 
-proc make_region {name x1 y1 x2 y2} {
+# A region may leave out a band of its height (gap, from y1 to y2), which
+# then takes another region.
+proc make_region {name x1 y1 x2 y2 {gap {}}} {
     global cells_of
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -191,12 +194,20 @@ proc make_region {name x1 y1 x2 y2} {
     }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set height [expr {$y2 - $y1}]
+    if {$gap eq ""} {
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    } else {
+        lassign $gap gap_y1 gap_y2
+        odb::dbBox_create $region $x1 $y1 $x2 $gap_y1
+        odb::dbBox_create $region $x1 $gap_y2 $x2 $y2
+        set height [expr {$height - ($gap_y2 - $gap_y1)}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells {
         $group addInst $inst
     }
-    set density [expr {[cell_area $cells] / (double($x2 - $x1) * ($y2 - $y1))}]
+    set density [expr {[cell_area $cells] / (double($x2 - $x1) * $height)}]
     puts [format "region %-10s %5d cells at %.2f of (%.1f %.1f) (%.1f %.1f)" $name [llength $cells] $density \
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 }
@@ -247,10 +258,20 @@ make_region expander $ingress_x [$core yMin] [expr {$bank_x1 - round($bank_halo 
 make_region north_band $slice_x1 [expr {$slice_y2 + $pin_halo}] $slice_x2 [$core yMax]
 make_region south_band $slice_x1 [$core yMin] $slice_x2 [expr {$slice_y1 - $pin_halo}]
 
+# The lane registers of both bands stand with the head at mid-height in the
+# logic column. The head's data then toggles on short wires only, and the long
+# wires to the slice pins carry a lane only when it goes to their band.
+set column_x1 [expr {$bank_x1 + $bank_width}]
+set column_x2 [expr {$bank_x2 - $bank_width}]
+set height [region_height crossbar_lanes [expr {$column_x2 - $column_x1}]]
+set lanes_y1 [expr {$mid_y - $height / 2}]
+set lanes_y2 [expr {$mid_y + $height / 2}]
+make_region crossbar_lanes $column_x1 $lanes_y1 $column_x2 $lanes_y2
+
 # Fingerprint compare, replay and the rest of the crossbar, with its pair
 # queue and the slice credits that decide each send, stay in the logic column
-# between the banks.
-make_region map [expr {$bank_x1 + $bank_width}] $bank_y1 [expr {$bank_x2 - $bank_width}] $bank_y2
+# between the banks, above and below the lane registers.
+make_region map $column_x1 $bank_y1 $column_x2 $bank_y2 [list $lanes_y1 $lanes_y2]
 
 # The egress merge and its output buffer stand beside the out_ pins, and the
 # counters, which hand it their reply words within the cycle, above them.
