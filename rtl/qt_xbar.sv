@@ -189,10 +189,13 @@ module qt_xbar #(
             .gated_clk   (queue_clk[p])
         );
 
+        // The select takes the arriving pair only for a slot that it is
+        // written to, so that the input of an idle slot stays still instead
+        // of following the map's results.
         if (p + 1 < QUEUE_SLOTS) begin : gen_shift
             always_ff @(posedge queue_clk[p]) begin
-                held <= from_above[p] ? queue_slot[p+1] : result_pair;
-                lanes <= from_above[p] ? queue_lanes[p+1] : result_valid;
+                held <= from_result[p] ? result_pair : queue_slot[p+1];
+                lanes <= from_result[p] ? result_valid : queue_lanes[p+1];
             end
         end else begin : gen_last
             always_ff @(posedge queue_clk[p]) begin
