@@ -668,17 +668,20 @@ counts.
 Outlines and RTL freeze
 -----------------------
 
-The RTL of release 1.0 was frozen at commit 2b4f7df. Release 1.1 changed it
-for power, with its reason in the sign-off power reports of 1.0 (run record
+The RTL of release 1.0 was frozen at commit 2b4f7df. Release 1.1 changed it for
+power, with its reason in the sign-off power reports of 1.0 (run record
 *Release 1.1: power at the sustained workload*): the SRAM clock gates (commit
-dd36fd2) and the payload store of the issue window (commit 3a0b429). The RTL
-is frozen again at commit 3a0b429, the last commit that changed ``rtl/``.
-A later change to the RTL needs a reason from a report, a review or a failing
-test, and is recorded in ``runs/``. The outlines below were fixed at the first
-freeze and kept through the second. They come from the floorplans at 53% slice
-utilization (cells after the scan swap, taps and SRAMs over the core). The
-slice's floorplan now takes its rows and sites from these outlines and stops
-if the cells would need a core more than 2% off them at 53%.
+dd36fd2) and the payload store of the issue window (commit 3a0b429). The RTL is
+frozen again at commit 3a0b429. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``. The crossbar
+changed after it for the power of the 1.1 build (run record *Top: crossbar
+lanes loaded by band*): the band registers load by lane (commit 22b527f), and
+idle queue slots no longer follow the map's results (commit 5afa6cd). The
+outlines below were fixed at the first freeze and kept through the second. They
+come from the floorplans at 53% slice utilization (cells after the scan swap,
+taps and SRAMs over the core). The slice's floorplan now takes its rows and
+sites from these outlines and stops if the cells would need a core more than 2%
+off them at 53%.
 
 ============ ========================== ======================= ==========================
 level        die (um)                   core (um)               utilization

@@ -252,7 +252,40 @@ wires are estimates. Area is the standard-cell area without the macros.
      - drop 1.148% VDD, 1.152% VSS; top DRC, LVS and routing clean
      - not recorded
 
-Records: Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
+   * - Top: crossbar band registers loaded by lane
+     - 22b527f
+     - ``qt_top``
+     - ECO stage
+     - +8.9
+     - 0
+     - +4.3
+     - 0
+     - 0; own cells 22.96 mW
+     - 9,137
+
+   * - Top: crossbar lane registers beside the head
+     - 35bfa66
+     - ``qt_top``
+     - ECO stage; slack and electrical by sign-off
+     - +19.6 (sign-off +18.7)
+     - 0
+     - +8.0 (sign-off +7.4)
+     - 0
+     - 0; own cells 22.23 mW
+     - 9,206
+
+   * - Top: idle crossbar queue slots kept off the result bus
+     - 5afa6cd
+     - ``qt_top``
+     - ECO stage
+     - +26.5
+     - 0
+     - +8.1
+     - 0
+     - 0; own cells 21.23 mW
+     - 9,293
+
+Records: Top: crossbar lanes loaded by band, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
 the ECO stage (each in this folder). The slice routing figures are from
