@@ -86,7 +86,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # TIMING REPAIR
 set setup_margin 10.0           ;# ps
 set hold_margin 2.0             ;# ps, on top of the 8 ps hold uncertainty
-set routed_hold_margin 2.0      ;# ps, on extracted wires
+set routed_hold_margin 6.0      ;# ps, on extracted wires, as in the slice
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL
