@@ -37,6 +37,7 @@
       "rtl/qt_egress.sv",
       "rtl/qt_hash.sv",
       "rtl/qt_ingress.sv",
+      "rtl/qt_parked_store.sv",
       "rtl/qt_expander.sv",
       "rtl/qt_map.sv",
       "rtl/qt_xbar.sv",
