@@ -7,9 +7,15 @@ plan. Findings 11 to 14 came from a second review of configuration order, reset
 entry and the power analysis. Finding 15 came from a third review, of the
 power changes of release 1.1 (the SRAM clock gates and the issue window's
 payload store), which worked ordinary operation, resets, scan and the
-budgets through the changed plan and found no other fault. A finding is serious when its case breaks a
-requirement or a port rule, and minor when it only blocks a later step of the
-plan.
+budgets through the changed plan and found no other fault. Findings 16 and 17
+came from a fourth review, of the two later power changes of release 1.1: the
+parked payload store and the crossbar lane registers, which leave the bands
+for the logic column beside the crossbar head, so that the slice inputs cross
+the die in one cycle from there. It traced every way an entry is taken and
+freed, the intake hold against commands and resets, the clock gates and the
+ordering rules, and found no other fault. A finding is serious when its case
+breaks a requirement or a port rule, and minor when it only blocks a later
+step of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +188,28 @@ plan.
      - no test: no port shows the difference, since the read data of a macro
        is not used in or just after reset; the four-state check (``make
        xcheck``) runs with the gates as specified
+   * - 16
+     - In the full replay case every entry of the parked store is held by
+       lanes in replay, in the crossbar queue and in the window, and two items
+       arrive. Without a free entry an arriving word overwrites one that a
+       replay still needs, and the replayed update reaches its slice with
+       another entry's prices.
+     - serious
+     - The window takes items only while two entries are free. The flag is
+       registered from the next cycle's busy flags, so it is exact, and no
+       holder of an entry waits for the intake, so a held intake always
+       resumes. The store asserts that an arrival finds a free entry.
+     - ``replay_full`` and ``replay_load``, which fill all 16 entries and
+       hold the intake; in the review, copies without the hold and with a
+       hold at one free entry failed the locked bench
+   * - 17
+     - A lane register of a band keeps an earlier pair's data while its lane
+       goes to the other band. A slice that read lane data without its valid
+       bit would take that stale word.
+     - minor
+     - The interface specification states that lane data is read only while
+       its ``lane_valid`` bit is set. The slice queue loads a slot only under
+       the enqueue strobes, which carry it, and the bind flag travels with
+       lane 0.
+     - every run of the locked bench (a copy that clocked the bind flag with
+       lane 1 failed it in the review)
