@@ -532,8 +532,9 @@ the slow corner.
 
 Map. The map banks stand as two columns of two, 333 um tall, with their pin
 edges facing a logic column between them that holds the fingerprint compare,
-the crossbar launch registers and the lane transit registers. The west column is mirrored (MY). From the
-logic column the lanes run north and south into the bands.
+the crossbar launch registers and the lane transit registers. The west column
+is mirrored (MY). From the logic column the lanes run north and south into the
+bands.
 
 East region. It holds the egress merge, the output buffer beside the ``out_``
 pins and the query FIFOs with their ``qclk`` registers at mid-height. Those
@@ -690,17 +691,19 @@ are two lanes wide and 128 bits deep, which the plan costed at about twice
 their size. A queue entry adds about 200 registers with its share of the age
 matrix and select, so the three entries from 9 to 12 add about 2,800 cells.
 
-The top is 122% over its plan at that commit, and 129% over (38,888 cells)
-at commit 80a6363, where synthesis met the slices' new timing views with
-more buffering. Its registers dominate: the crossbar's pair
-queue and band registers, which carry two 128-bit lanes to both bands
-(about 3,000), the query crossing's answer buffers of four answers for each
-slice (2,208) and the egress's per-slice record buffers of six words
-(3,048), the issue window, the replay queue of eight entries, and the
-registers added for placed timing (the reset tree and the registered
-handshakes, about 1,160). None of them can be cut without losing a function
-or the cycle. The whole design comes to about 90% of the planned 109,000
-cells.
+The top is 122% over its plan at that commit, and 129% over (38,888 cells) at
+commit 80a6363, where synthesis met the slices' new timing views with more
+buffering. Its registers dominate: the query crossing's answer buffers of four
+answers for each slice (2,208), the egress's per-slice record buffers of six
+words (3,048), the crossbar's lane registers (about 620), the issue window, the
+replay queue of eight entries, and the registers added for placed timing (the
+reset tree and the registered handshakes, about 1,160). Up to release 1.1's
+second freeze the crossbar's pair queue and the lookup, read and replay stages
+also carried each lane's word. Since the third freeze (commit 9a5ec8b) those
+words wait in the parked store's 2,304 bits, only 4-bit entry numbers travel,
+and the top synthesizes to 34,940 cells with 14,253 registers. None of these
+can be cut without losing a function or the cycle. The whole design comes to
+about 90% of the planned 109,000 cells.
 
 The sign-off limits bound each level's synthesized cells at 46,000 for the
 slice and 34,000 for the top. These are ceilings set at twice the estimates,
@@ -713,19 +716,20 @@ Outlines and RTL freeze
 -----------------------
 
 The RTL of release 1.0 was frozen at commit 2b4f7df. Release 1.1 changed it for
-power, with its reason in the sign-off power reports of 1.0 (run record
-*Release 1.1: power at the sustained workload*): the SRAM clock gates (commit
-dd36fd2) and the payload store of the issue window (commit 3a0b429). The RTL is
-frozen again at commit 3a0b429. A later change to the RTL needs a reason from a
-report, a review or a failing test, and is recorded in ``runs/``. The crossbar
-changed after it for the power of the 1.1 build (run record *Top: crossbar
-lanes loaded by band*): the band registers load by lane (commit 22b527f), and
-idle queue slots no longer follow the map's results (commit 5afa6cd). The
-outlines below were fixed at the first freeze and kept through the second. They
-come from the floorplans at 53% slice utilization (cells after the scan swap,
-taps and SRAMs over the core). The slice's floorplan now takes its rows and
-sites from these outlines and stops if the cells would need a core more than 2%
-off them at 53%.
+power, with its reason in the sign-off power reports (run record *Release 1.1:
+power at the sustained workload*). The first changes were the SRAM clock gates
+(commit dd36fd2) and the payload store of the issue window (commit 3a0b429),
+after which the RTL was frozen at 3a0b429. The top's own cells still missed
+their goal in the power report of that build, so two more changes followed: the
+parked payload store (run record *Top: item payload parked until the crossbar
+head*) and the crossbar lane registers (run record *Top: crossbar lanes loaded
+by band*). The RTL is frozen a third time at commit 9a5ec8b, which merges both.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded in ``runs/``. The outlines below were fixed at the first
+freeze and kept through the others. They come from the floorplans at 53% slice
+utilization (cells after the scan swap, taps and SRAMs over the core). The
+slice's floorplan now takes its rows and sites from these outlines and stops if
+the cells would need a core more than 2% off them at 53%.
 
 ============ ========================== ======================= ==========================
 level        die (um)                   core (um)               utilization
