@@ -289,6 +289,33 @@ query-reset:
 	done; \
 	exit $$status
 
+# PARKED STORE OCCUPANCY
+# The locked bench with a monitor bound into the expander, over the runs that
+# the specification's table of the parked store names, with the RTL's
+# assertions on. A run passes only on exit 0, a last verdict of BENCH PASS, no
+# ERROR line and a summary line with no overflow and no error, because a crash
+# or a bench stopped early leaves no summary.
+PARKED_RUNS := workload latency,peak_banks order_full,bind_backlog counters replay_load,replay_full
+.PHONY: parked-store
+parked-store:
+	@mkdir -p $(BUILD_ROOT)/parked_store
+	@status=0; \
+	for run in $(PARKED_RUNS); do \
+	    log=$(BUILD_ROOT)/parked_store/$${run//,/_}.log; \
+	    code=0; \
+	    $(SIMULATE) --top qt_tb $(call design_files,qt_top) $(wildcard tb/models/*.sv) \
+	        tb/qt_model.sv tb/qt_tb.sv tests/parked/qt_parked_monitor.sv +test=$$run > $$log 2>&1 || code=$$?; \
+	    grep -h -m 8 "^ERROR" $$log || true; \
+	    verdict=$$(grep -h -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
+	    summary=$$(grep -h "^parked store, run" $$log | tail -n 1); \
+	    echo "$${summary:-parked store, run $$run: no summary}; $${verdict:-no verdict}, exit $$code"; \
+	    [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	    echo "$$summary" | grep -q "overflows 0, errors 0$$" || status=1; \
+	    ! grep -q "^ERROR" $$log || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "parked store: PASS" || echo "parked store: FAIL"; \
+	exit $$status
+
 # CI
 # Every check that runs on a landing; the last line counts the steps.
 .PHONY: ci

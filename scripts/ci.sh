@@ -32,6 +32,7 @@ step top_bench signoff run signoff/qt_top.toml --only lock,design,bench -j "$job
 step slice_bench signoff run signoff/qt_slice.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_slice_bench
 step xcheck make xcheck
 step query_reset make query-reset
+step parked_store make parked-store
 step top_mutants signoff run signoff/qt_top.toml --only mutants -j "$jobs" --out build/signoff/ci_top_mutants
 
 # COVERAGE
