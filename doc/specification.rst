@@ -123,20 +123,26 @@ cycle, and it joins the window's own room flag towards the ingress. No holder
 of an entry waits for the intake, so a held intake always resumes. The worst
 case in flight would need 26 entries: four window slots while items arrive,
 the arriving pair, ten lanes under the crossbar's issue limit of five pairs
-and ten in the replay staging and slots. A monitor on the bench's runs saw
-far fewer:
+and ten in the replay staging and slots. The bench's runs use far fewer.
+``make parked-store`` runs them with a monitor bound into the expander and
+the RTL's assertions on. It fails when an item arrives without a free entry,
+when the room flag disagrees with the count of free entries, or when a run
+ends without its summary:
 
-=========================== ============ ==========================
-run                         most busy    cycles with the intake held
-=========================== ============ ==========================
-sustained workload          12           0
-latency and peak banks      14           0
-order and bind backlog      14           0
-counters                    15           2
-replay load and full replay 16           1,910
-=========================== ============ ==========================
+=========================== ========= ========= ==========================
+run                         most busy mean busy cycles with the intake held
+=========================== ========= ========= ==========================
+sustained workload          12        5.76      0
+latency and peak banks      14        6.09      0
+order and bind backlog      14        4.75      0
+counters                    13        6.68      0
+replay load and full replay 16        5.77      1,157
+=========================== ========= ========= ==========================
 
 The sustained rate and the latency are therefore those of a store of 26.
+Note that these runs are not cycle for cycle those of the sign-off bench,
+because the bench's stream driver and egress monitor draw from one random
+state at the same clock edge and simulators order the two differently.
 
 The entries and both selects form ``qt_parked_store``, which keeps its border
 through synthesis, so that only the selected words cross the west map bank to

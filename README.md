@@ -199,6 +199,7 @@ Other targets:
 | `make layout-targets` | the layout targets that sign-off does not measure |
 | `make xcheck` | four-state power-up check of `qt_top` |
 | `make query-reset` | the query reset bench at three `qclk` phases |
+| `make parked-store` | the bench with a monitor of the parked store's occupancy, assertions on |
 | `make handoff` | hand-off views of revisions B and C |
 
 Every stage is redone only when the content of its inputs changes. Results go
