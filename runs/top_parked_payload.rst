@@ -176,6 +176,11 @@ whose clock arrives early, and the worst hold is ``q_req_index`` at FF
 that travelled and the 864 wide bits of the window's payload store, and the
 top has 1,589 registers fewer than before.
 
+Sign-off's slack check alone (``--only slack``) passed on the layout of 16
+entries, with the re-extracted wires and 5% OCV: setup +25.6 ps at SS, at the
+crossbar head behind the store's select, and hold +8.1 ps at FF, at the
+ingress boundary registers.
+
 In the layout of 16 entries the latest registers are still parked ones
 (entry 12 at 468.3 ps against a mean of 450.9 ps) and the earliest are band
 and answer registers of the crossbar (436.0 ps). Without the store the spread
@@ -190,9 +195,9 @@ Not checked
   clock check, so the layout is not ready for sign-off.
 * The held intake was not tested on its own beyond the bench's runs: no test
   holds the store full while a command or a reset arrives.
-* No sign-off run beyond the bench and power was made: no mutants, coverage,
-  gate-level simulation, equivalence, drop, DRC or LVS. The ECO stage's DRC
-  and antenna reports are empty.
+* No sign-off run beyond the bench, power and slack was made: no mutants,
+  coverage, gate-level simulation, equivalence, drop, DRC or LVS. The ECO
+  stage's DRC and antenna reports are empty.
 * The monitor of the store's use is a scratch bench and is not part of the
   project. The store's overflow assertion (``parked_entry_free``) is not
   checked by the bench, which runs without assertions. It held in the
