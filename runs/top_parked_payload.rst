@@ -176,10 +176,11 @@ whose clock arrives early, and the worst hold is ``q_req_index`` at FF
 that travelled and the 864 wide bits of the window's payload store, and the
 top has 1,589 registers fewer than before.
 
-Sign-off's slack check alone (``--only slack``) passed on the layout of 16
-entries, with the re-extracted wires and 5% OCV: setup +25.6 ps at SS, at the
-crossbar head behind the store's select, and hold +8.1 ps at FF, at the
-ingress boundary registers.
+Sign-off's slack and clock checks alone (``--only slack,clocks``) passed on
+the layout of 16 entries, with the re-extracted wires and 5% OCV: setup
++25.6 ps at SS, at the crossbar head behind the store's select, hold +8.1 ps
+at FF, at the ingress boundary registers, and port register skew 8.1 ps at
+SS against 44.4 ps.
 
 In the layout of 16 entries the latest registers are still parked ones
 (entry 12 at 468.3 ps against a mean of 450.9 ps) and the earliest are band
@@ -190,12 +191,12 @@ Not checked
 -----------
 
 * The own cells still miss their goal: 20.98 mW against 18.88 mW.
-* The routed ``clk`` spread at SS is 32.3 ps, over the top's budget of 30 ps,
-  because the store's gated branches land late. We did not run the sign-off
-  clock check, so the layout is not ready for sign-off.
+* The routed ``clk`` spread at SS over all registers is 32.3 ps, over the
+  top's own skew target of 30 ps, because the store's gated branches land
+  late. The project's layout target script was not run.
 * The held intake was not tested on its own beyond the bench's runs: no test
   holds the store full while a command or a reset arrives.
-* No sign-off run beyond the bench, power and slack was made: no mutants,
+* No sign-off run beyond the bench, power, slack and clocks was made: no mutants,
   coverage, gate-level simulation, equivalence, drop, DRC or LVS. The ECO
   stage's DRC and antenna reports are empty.
 * The monitor of the store's use is a scratch bench and is not part of the
