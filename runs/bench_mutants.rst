@@ -461,3 +461,14 @@ first replay after each read four or five cycles after it. The mutant is
 therefore held equivalent at the ports by reasoning and by that trial, not by
 a proof; the trial bench is not part of the project, since it catches nothing
 that the bench does not.
+
+Third freeze
+------------
+
+The draw of the RTL frozen at commit 9a5ec8b (``signoff run --only mutants``
+in CI at commit 7242594) caught 28 of 30 mutants over all and 20 of 20 in
+control. The survivors are the two of the top above, the expander's pair
+eligibility (mutant 4) and a slice's idle during a counter snapshot
+(mutant 19), with the reasons given there. The held copy of the ``replays``
+counter (mutant 108) was set aside by the command in this draw, and the
+crossbar's lane registers and the parked store left no survivor.

@@ -252,6 +252,17 @@ wires are estimates. Area is the standard-cell area without the macros.
      - drop 1.148% VDD, 1.152% VSS; top DRC, LVS and routing clean
      - not recorded
 
+   * - Release 1.1, record run at the grid fix: make signoff from a clean checkout (stopped before revision C)
+     - ec28435
+     - ``qt_slice``, ``qt_top``
+     - sign-off
+     - +118.1; +13.2
+     - 0; 0
+     - +9.1; +8.2
+     - 0
+     - slice and top clean (drop 1.152%); only the top's own-cell goal open
+     - 3,117; 9,171
+
    * - Top: item payload parked until the crossbar head, inputs isolated
      - df93a22
      - ``qt_top``
@@ -306,6 +317,17 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0
      - 0; own cells 21.23 mW
      - 9,293
+
+   * - Release 1.1, third freeze: parked store and crossbar lanes together
+     - 6047c83
+     - ``qt_top``, ``qt_top_eco``
+     - routed, sign-off checks alone
+     - +35.0; +16.7
+     - 0; 0
+     - +5.3; +5.2
+     - 0
+     - drop 1.37% VDD, 1.04% VSS; own cells 18.15 and 18.17 mW; DRC, LVS and routing not run
+     - 8,518
 
 Records: Top: occupancy check of the parked store, Top: crossbar lanes loaded by band, Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off

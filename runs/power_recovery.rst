@@ -142,13 +142,15 @@ top's own cells                                 23.60        24.09
 * The top draws 76.4%, against 85%: four slices at 27.21 mW, the map banks'
   16 mW and their view's 6.39 mW (12.85 before).
 * The top's own cells draw 102% of their baseline, against the goal of 80%.
-  This goal is missed and stays open in ``signoff/pending``.
+  This goal was missed at this freeze, and the two changes of *Two more
+  attempts on the top's own cells* below met it.
 
 The SRAM saving rests on the kit's SRAM view, whose clock energy is charged
 on every edge of the clock pin. On a compiled SRAM it depends on the macro's
 standby clock current, which a datasheet must give. The standard-cell
 figures rest on the kit's cell views and are the part a chip team can count
-on; here they did not fall.
+on. At this freeze they did not fall, and after the two later changes they
+were 77% of 1.0's.
 
 The top's own cells
 -------------------
@@ -168,8 +170,7 @@ ingress boundary registers, which load every cycle), against a gap of
 5.21 mW to the goal, and the 14,748 gated registers 6.55 mW while they load
 with the entries. The goal therefore needs fewer or shorter data wires (for
 example a head register for each band, or bands nearer the crossbar's head)
-rather than more gates. Only one attempt was made in this release, so the
-miss is listed with its cause and is not yet the end of the item.
+rather than more gates. The two attempts below follow from this.
 
 Timing
 ------
@@ -299,11 +300,158 @@ did not keep it, because the top of that run does not sign off and the grid
 fix changes its layout. The record of release 1.0 stays in that file until a
 record run of 1.1 passes.
 
+Record run at commit ec28435
+----------------------------
+
+``make signoff SIGNOFF_JOBS=11 RECORD=--record`` ran on a clean checkout of
+commit ec28435 (the design of bd97294) with an empty build folder. Its
+layouts equal those of the checks above file for file.
+
+.. code-block:: text
+
+   SIGNOFF PASS qt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN qt_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+   figures: power_mw=155.34 setup_slack_ns=0.01324 hold_slack_ns=0.008245 top_cell_power_mw=24.122
+
+The grid fix held in a whole run: drop, DRC, LVS and routing passed at the
+top, and only the own-cell goal stayed open. While that run went on, the two
+attempts below met the goal together, so we stopped the run before revision C
+and kept none of its records. ``runs/signoff.csv`` still holds the record of
+release 1.0.
+
+Two more attempts on the top's own cells
+----------------------------------------
+
+The first attempt was the issue window's payload store above. The breakdown
+of the fixed top showed where the rest went: each lane's word and stamp were
+copied register to register at every stage from the window to the crossbar
+head, and the head's wires crossed the die to both bands for every pair,
+although each lane goes to one slice. We tried both causes separately, each
+in its own branch and build, and measured each with ``signoff run --only
+power`` on the layout of the ECO stage, with each slice typed in at the
+27.21 mW of its record run.
+
+* Parked payload (run record *Top: item payload parked until the crossbar
+  head*). Word and stamp wait in a 16-entry store in the expander until the
+  crossbar head takes them, and only a 4-bit entry number travels through the
+  map and the crossbar queue. The copies and their clock branches went, but
+  the first version cost more than it saved, because every entry's input
+  select followed the item words. With the inputs isolated and 16 entries the
+  top's own cells drew 20.98 mW.
+* Crossbar lanes (run record *Top: crossbar lanes loaded by band*). Each band
+  register loads a lane only when that lane goes to the band, and the lane
+  registers stand beside the head, so the wires across the die toggle only
+  for their own band. Idle queue slots no longer follow the map's results.
+  The top's own cells drew 21.23 mW.
+
+Both together, merged at commit 9a5ec8b, met the goal:
+
+===================================== ========= ========== ========== ==========
+figure, steady window (mW)            before    parked     crossbar   both
+                                                payload    lanes
+===================================== ========= ========== ========== ==========
+whole block                           155.34    152.16     152.43     149.33
+top's own cells                       24.12     20.98      21.23      18.15
+clock                                 5.47      5.00       5.16       4.75
+sequential                            8.44      6.38       8.14       6.07
+combinational, leakage included       10.21     9.60       7.93       7.33
+===================================== ========= ========== ========== ==========
+
+The columns are the builds of commits ec28435, f789a24, 5afa6cd and 6047c83
+(the RTL of 9a5ec8b with the top's routed hold margin raised, below). Between builds the clock
+tree moves by up to 0.77 mW with no register moved (*Top: crossbar lanes
+loaded by band*), so only the group figures of each record show what each
+change did, and the margin of 0.73 mW under the goal is about that size. The
+record run repeats the build exactly, so its figure is the one that counts.
+
+The top's routed hold margin went from 2 to 6 ps with the merge (commit
+6047c83), as the slice has it: the merged layout left +3.3 ps of hold at FF
+in the routed stage, against 1.0's +8.3 ps, and the new margin gave +6.1 ps
+with the same power to two decimals.
+
+Checks of the third freeze
+--------------------------
+
+On the build of commit 6047c83 (RTL of 9a5ec8b) we ran the sign-off command
+on some checks alone, each with its own ``--out``, with the slices typed in at
+27.21 mW as above, and the project's own checks. The later commits up to the
+README's change only documents, checks and tests, and their builds leave
+every layout stage as it is.
+
+.. code-block:: text
+
+   qt_top      PASS lock, design, size (34,927 cells), rtl, structure, crossings, placement,
+               macros, equiv, faults (query_release_early and parked_room_one_entry caught)
+   qt_top      PASS slack 36 of 36, electrical 13 of 13, grid 7 of 7, power 4 of 4,
+               ir 2 of 2 (VDD 1.37%, VSS 1.04%), clocks 16 of 16;
+               goals: power_mw 149.33 and top_cell_power_mw 18.15 pass, 3 errors
+   qt_top_eco  PASS frozen 4 of 4, slack 36 of 36, electrical 13 of 13, clocks 16 of 16,
+               power 4 of 4, ir 2 of 2 (1.37%, 1.04%);
+               goals: power_mw 149.35, top_cell_power_mw 18.17 and eco_cells_changed 694 pass, 3 errors
+
+============================================ ================ ================ ================
+figure                                       1.0              fixed top,       third freeze,
+                                                              bd97294          6047c83
+============================================ ================ ================ ================
+top power, steady window                     203.32 mW        155.34 mW        149.33 mW
+top's own cells (goal 18.88 mW)              23.60 mW         24.12 mW         18.15 mW
+revision C, power and own cells              203.34; 23.62    155.35; 24.14    149.35; 18.17
+setup at SS, revision B                      +30.7 ps         +13.2 ps         +35.0 ps
+hold at FF, revision B                       +8.3 ps          +8.2 ps          +5.3 ps
+setup at SS, revision C                      +16.6 ps         +13.2 ps         +16.7 ps
+hold at FF, revision C                       +8.3 ps          +8.2 ps          +5.2 ps
+static drop at the top, VDD and VSS          1.603%, 1.289%   1.148%, 1.152%   1.37%, 1.04%
+flat timing, revision B, setup and hold      +30.3, +7.2 ps   +17.9, +8.7 ps   +32.8, +3.3 ps
+flat timing, revision C, setup and hold      +15.8, +7.3 ps   +16.5, +8.7 ps   +14.7, +3.5 ps
+skew over the top's registers, SS/TT/FF      27.2/23.0/22.9   27.2/23.3/25.1   28.6/27.3/28.9
+registers of the top at synthesis            15,806           15,838           14,253
+ECO cells, revision C                        778              822              694
+============================================ ================ ================ ================
+
+* The goals check of a run of some checks alone reports an error for each
+  figure that the run did not measure (the bench's rate and latency and the
+  die area), so its verdict is FAIL. Those goals pass only in a whole run.
+* The worst setup path of revision B is now a lane register beside the head
+  to its slice pin (``u_xbar.gen_band[0].gen_lane[0].held[108]`` to
+  ``u_slice1/lane_word[108]``, +35.0 ps), which crosses the die in one cycle
+  since the lane registers left the bands. The ``in_`` ports, worst before,
+  gained with the new placement.
+* Hold at FF lost 3 ps against 1.0. The worst path is a scan shift path
+  between two answer buffer registers of the query crossing
+  (``u_query.gen_answer[0].gen_slot[2].slot_word[87]`` to the ``SI`` pin of
+  ``gen_slot[0]``), which the routed repair left at its 6 ps margin less the
+  difference between the router's extraction and sign-off's. Flat timing,
+  which times the slices through their own gates, reads +3.3 ps.
+* Revision C's worst setup path is ``out_ready`` to the egress tail's clock
+  gate (+16.7 ps), as in 1.0.
+* The worst drop now lies at the crossbar head and lane registers at
+  mid-height in the logic column, where the lane registers moved.
+* The skew over the top's registers rose to 28.6 ps at SS and 29.2 ps at FF in
+  revision C, within its 30 ps budget, and the command's ``clock_skew_ns``
+  figure, which no check limits, from 25.5 to 30.6 ps. The latest registers are parked entries, whose gated branches land
+  late (run record *Top: item payload parked until the crossbar head*).
+
+Not run on this build: the whole runs of either revision, and with them the
+sign-off bench, gate-level simulation, coverage and mutants (CI ran the
+bench, coverage and mutants on the RTL: top 28 of 30 and 20 of 20 mutants,
+99.8% of lines and 99.6% of branches), DRC, LVS, routing, antennas, the
+constraint checks, levels and the record. The slice is unchanged and was not
+run again; its figures are those of the record run at ec28435.
+
 Not checked here
 ----------------
 
-* The sign-off figures of this release come from the whole run below, not
-  from these stage reports.
+* No whole run of the third freeze has been made. The figures of this
+  release come from its record run, which is still to be made, not from the
+  stage reports and runs of some checks alone above.
+* The own-cell goal is met by 0.73 mW in revision B, while the clock tree
+  alone moved by up to 0.77 mW between builds of one RTL. The record run
+  repeats this build exactly (the layouts were the same at four and six
+  threads), so its figure will be this one, but a later layout change can
+  move it past the goal.
+* The parked store's occupancy figures come from the bench's runs at one
+  seed (``make parked-store``). No test fills the store while a command or a
+  reset arrives, beyond the directed runs of the fourth design review.
 * Power and drop rest on the kit's typical-only SRAM views and on the 5 mW
   and 4 mW that the specification assigns, so they are estimates.
 * No glitch power: the activity comes from a run without cell delays.

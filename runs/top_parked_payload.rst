@@ -1,5 +1,5 @@
 Top: item payload parked until the crossbar head
-===============================================
+================================================
 
 In the power run of release 1.1 the top's own cells drew 24.12 mW in the
 steady window against a goal of 18.88 mW. Each lane's 128-bit word and
@@ -36,10 +36,12 @@ them (commit 8085d4e):
 
 We first chose the worst-case size over a stall on a full store, because it
 leaves every cycle of the bench as it was. The second refinement below
-replaced it with a held intake. A testbench monitor bound to the expander (not committed) saw at most 12
-busy entries in the sustained workload, 14 in the latency, order, random
-ready and reset runs, and 17 in the full replay run, with no arrival short of
-a free entry.
+replaced it with a held intake. A first monitor bound to the expander, a
+scratch bench that the committed check ``make parked-store`` later replaced
+(run record *Top: occupancy check of the parked store*), saw at most 12 busy
+entries in the sustained workload, 14 in the latency, order, random ready and
+reset runs, and 17 in the full replay run, with no arrival short of a free
+entry.
 
 First layout: selects pulled into the crossbar
 ----------------------------------------------
@@ -199,8 +201,10 @@ Not checked
 * No sign-off run beyond the bench, power, slack and clocks was made: no mutants,
   coverage, gate-level simulation, equivalence, drop, DRC or LVS. The ECO
   stage's DRC and antenna reports are empty.
-* The monitor of the store's use is a scratch bench and is not part of the
-  project. The store's overflow assertion (``parked_entry_free``) is not
-  checked by the bench, which runs without assertions. It held in the
-  monitor's runs, which were built with assertions on.
+* The figures of the scratch monitor above are superseded by those of
+  ``make parked-store``, which differ in the counters and full replay runs
+  because the two simulators order the bench's random draws differently.
+  The store's overflow assertion (``parked_entry_free``) is not checked by
+  the sign-off bench, which runs without assertions; ``make parked-store``
+  checks it.
 * Revision C was not built.
