@@ -197,7 +197,7 @@ Clocks and resets
 -----------------
 
 The clock insertion delay is the mean arrival at the block's registers, from
-the layout target checks on the build of commit bd97294 (release 1.1, not yet
+the layout target checks on the build of commit 6047c83 (release 1.1, not yet
 released); release 1.0 had 449, 358 and 310 ps on ``clk`` and 328, 269 and
 239 ps on ``qclk``. The timing models carry it in their arcs.
 
@@ -205,8 +205,8 @@ released); release 1.0 had 449, 358 and 310 ps on ``clk`` and 328, 269 and
 pin        functional shift  insertion delay (SS, TT, FF)           minimum
                                                                     reset
 ========== ========== ====== ====================================== ==========
-``clk``    888.889 ps 10 ns  440, 349, 302 ps
-``qclk``   1250 ps    10 ns  370, 302, 266 ps
+``clk``    888.889 ps 10 ns  425, 336, 289 ps
+``qclk``   1250 ps    10 ns  340, 275, 241 ps
 ``rst_n``  async      async                                         4 ``clk``
                                                                     cycles
 ``qrst_n`` async      async                                         4 ``qclk``
@@ -236,12 +236,12 @@ chains    registers     clock        length (registers)
 2, 3      ``u_slice1``  ``clk``      2,167 each
 4, 5      ``u_slice2``  ``clk``      2,167 each
 6, 7      ``u_slice3``  ``clk``      2,167 each
-8, 9      top           ``clk``      5,182 each
-10        top           ``clk``      5,183
+8         top           ``clk``      4,652
+9, 10     top           ``clk``      4,653 each
 11        top           ``qclk``     295
 ========= ============= ============ =========================
 
-The lengths are those of the routed netlists of release 1.1 (commit bd97294;
+The lengths are those of the routed netlists of release 1.1 (commit 6047c83;
 release 1.0 had 5,170, 5,170 and 5,171 on chains 8 to 10), where each
 chain runs through one clock leaf's registers before it moves to the next. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has an inverted output only,
@@ -278,9 +278,9 @@ the top.
 ======== ====== ====================== ========================================
 level    share  drop, VDD and VSS      run
 ======== ====== ====================== ========================================
-slice    1%     0.190% and 0.290%      record run of release 1.1 at e8f8d7b
-top      2%     1.148% and 1.152%      drop alone on the layout of bd97294
-block    3%     1.338% and 1.442%      sum of the two rows, an upper bound
+slice    1%     0.190% and 0.290%      record run of release 1.1 at ec28435
+top      2%     1.374% and 1.038%      drop alone on the layout of 6047c83
+block    3%     1.564% and 1.328%      sum of the two rows, an upper bound
 ======== ====== ====================== ========================================
 
 These figures are of release 1.1 over the steady window of the sustained
@@ -288,8 +288,9 @@ workload, which is not released yet; release 1.0 read 0.224% and 0.218% in
 the slice and 1.294% and 1.173% at the top, over the whole workload run. The
 top's analysis loads each slice with its whole power (27.21 mW, the slice's
 power in its record run), so the top's figure covers the slice current
-through the M7 to M9 grid. The worst points of the top lie in the logic
-column between the map banks (``VDD``) and in the west strip (``VSS``).
+through the M7 to M9 grid. The worst points of the top lie at mid-height in
+the logic column between the map banks, where the crossbar's head and lane
+registers stand.
 
 Typical-only SRAM views
 -----------------------
@@ -303,7 +304,7 @@ therefore rest on that view and are estimates:
   in every model that contains such a path
 * the SRAM power, which is taken as 5 mW for each 256x128 and 4 mW for each
   2048x39 macro (96 mW for the 20 macros), and with it the power of
-  155.3 mW for the block and 27.21 mW for a slice over the steady window of
+  149.3 mW for the block and 27.21 mW for a slice over the steady window of
   release 1.1 (1.0 gave 184.1 mW and 35.48 mW, averaged over the whole
   workload run), and the saving of the SRAM clock gates, which rests on the
   view charging clock energy on every edge
@@ -338,11 +339,16 @@ bit left set after a series is removed costs only replays.
 Status and open items
 ---------------------
 
-Release 1.1 changes the RTL for power (SRAM clock gates and the issue
-window's payload store) and is not released yet: its record run is made, its
-release run and its hand-off views are not. The views in ``build/handoff`` of
+Release 1.1 changes the RTL for power (SRAM clock gates, the issue window's
+payload store, the parked payload store and the crossbar's lane registers
+beside its head) and is not released yet: its record run, its release run and
+its hand-off views are still to be made. The views in ``build/handoff`` of
 a build of release 1.0 (commit e3b53bb) are those that the table below
-describes. The pin orders, port budgets and outline of 1.1 are those of 1.0.
+describes. The port budgets and the outline of 1.1 are those of 1.0, and
+every pin keeps its edge and span. Within a span the pins are ordered by the
+placement of the cells that they serve, so their positions in 1.1 differ from
+those of 1.0 (``in_data[0]``, for example, moved from 254.1 to 139.8 um up the
+west edge), and the chip top must take them from 1.1's views.
 
 
 ========================================= =====================================

@@ -593,12 +593,12 @@ worst points need not lie over each other.
 ======= ======= ================= ================= ===========================
 rail    level   share             drop              run
 ======= ======= ================= ================= ===========================
-VDD     slice   1%                0.190%            record run of 1.1, e8f8d7b
-VDD     top     2%                1.148%            drop alone, bd97294
-VDD     block   3%                1.338%            sum
-VSS     slice   1%                0.290%            record run of 1.1, e8f8d7b
-VSS     top     2%                1.152%            drop alone, bd97294
-VSS     block   3%                1.442%            sum
+VDD     slice   1%                0.190%            record run, ec28435
+VDD     top     2%                1.374%            drop alone, 6047c83
+VDD     block   3%                1.564%            sum
+VSS     slice   1%                0.290%            record run, ec28435
+VSS     top     2%                1.038%            drop alone, 6047c83
+VSS     block   3%                1.328%            sum
 ======= ======= ================= ================= ===========================
 
 The figures are over the steady window of the sustained workload, with each
