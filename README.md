@@ -31,20 +31,23 @@ release run at c57d538, SIGNOFF PASS under the release bars at `qt_slice`,
 (`runs/release_signoff.rst`). Its RTL was frozen at 2b4f7df.
 
 **Release 1.1**, the power release, is not signed off and not released. It
-gates each SRAM's clock by its access, keeps the issue window's payload in
-place, and judges power over the bench's steady window. Its RTL is frozen at
-3a0b429 (`runs/power_recovery.rst`). Its record run, `make signoff
-SIGNOFF_JOBS=12 RECORD=--record` on a clean checkout of e8f8d7b, gave
-SIGNOFF PASS at `qt_slice` and SIGNOFF FAIL at `qt_top`: the top's `VDD`
-drop was 2.025% against its 2% share, at a trunk clock buffer 4.5 um from its
-first M5 via, and its DRC check could not write a window when the disk
-filled (DRC alone then passed on that build). Commit bd97294 adds M5
-straps at the row ends beside the map banks for the drop. The figures of the
-fixed top and of revision C below come from sign-off runs of some checks
-alone (`--only`) and from the project's own checks on the build of bd97294,
-which differs from e8f8d7b only in those straps and what they moved; no
-whole run has been made of it.
-`runs/signoff.csv` still holds the record of release 1.0.
+gates each SRAM's clock by its access, parks each entry's word and stamp in
+the expander until the crossbar head takes them, loads each lane register of
+the crossbar only for its own band and stands those registers beside the
+head, and judges power over the bench's steady window. Its RTL is frozen at
+9a5ec8b (`runs/power_recovery.rst`). The figures of this RTL below come from
+the build of 6047c83, whose layouts the later commits leave as they are:
+sign-off runs of some checks alone (`--only`) and the project's own checks.
+No whole run of this RTL has been made yet. Its record run and its release
+run, each `make signoff` from a clean checkout of about four hours, and
+`make handoff` are still to come.
+
+A record run of the design before the last two changes, `make signoff
+SIGNOFF_JOBS=11 RECORD=--record` on a clean checkout of ec28435, gave SIGNOFF
+PASS at `qt_slice` and SIGNOFF OPEN at `qt_top`, where only the own-cell power
+goal was open. It was stopped before revision C once the two changes met that
+goal, and none of its records were kept. `runs/signoff.csv` still holds the
+record of release 1.0.
 
 The power figures of 1.0 were the average of the whole workload run, with
 the reset sweep, the map load and the ramp, not the power at the sustained
@@ -55,44 +58,41 @@ slice and 203.32 mW the whole block.
 |---|---|---|---|---|---|
 | sustained updates per cycle | at least 1.5 | 1.731 | same RTL | 1.731 | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | 16 | bench run `latency` |
-| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 27.21 mW | same slice | 37.72 mW | record run at e8f8d7b; 1.0: baseline run |
-| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 155.34 mW | 155.35 mW | 203.32; 203.34 mW | B: `--only power,ir` at bd97294; C: `--only` run at bd97294 |
-| power, top's own cells | at most 18.88 mW (B), 18.89 mW (C) | 24.12 mW, **missed** | 24.14 mW, **missed** | 23.60; 23.62 mW | as above |
-| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at e8f8d7b |
-| top setup and hold slack | 0 | +13.2 ps at SS, +8.2 ps at FF | +13.2 ps at SS, +8.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | `--only` runs at bd97294 |
-| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +69.1 ps at SS (ECO stage report) | met; +16.6 ps | as above |
-| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +203.2 ps at SS (ECO stage report) | met | as above |
-| flat timing, top and slices | 0 | +17.9 ps setup at SS, +8.7 ps hold at FF | +16.5 ps setup at SS, +8.7 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` at bd97294 |
-| ECO cells added, removed, resized, moved | at most 1,500 | | 467, 74, 90, 191: 822 (ECO stage report; the frozen check passed) | 778 | ECO stage at bd97294 |
-| register locations in the ECO | unchanged | | 0 of 15,959 moved | 0 of 15,913 | `make qt_top_eco-checks` at bd97294 |
-| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at e8f8d7b (goals) |
-| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at e8f8d7b |
-| top's own cells at synthesis | 17,000 planned | 38,397 | same netlist | 38,888 | record run at e8f8d7b |
-| SLVT share | at most 25% of cells | 3.59% of the slice, 4.97% of the top's own | 4.94% of the top's own | 9.97%, 4.79%; 4.75% | layout targets at bd97294 |
-| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 27.2/23.3/25.1 ps (SS/TT/FF) | top 27.2/23.3/25.1 ps, same trees | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets at bd97294 |
-| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um, top 4.0 to 5.1 um | same | no gates | layout targets at e8f8d7b and bd97294 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 19/20 | same RTL and benches | 28/30, 19/20; 28/30, 20/20 | record run at e8f8d7b |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%; slice 100% and 100% | same | same | record run at e8f8d7b |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.148% = 1.338%; VSS 0.290% + 1.152% = 1.442% | top VDD 1.148%, VSS 1.152% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at e8f8d7b; top: `--only power,ir` at bd97294 |
-| DRC, LVS, routing | clean | slice clean (record run); top clean (DRC on 342 of 1,710 windows as the command draws them) | not run on bd97294 | clean | as named |
-| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks at e8f8d7b and bd97294 |
-| equivalence checker, RTL to layout netlist | proved | proved: slice routed, top final netlists | proved | proved | `make qt_slice-equiv`, `make qt_top-equiv`, `make qt_top_eco-checks` at e8f8d7b and bd97294 |
+| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 27.21 mW | same slice | 37.72 mW | record run at ec28435; 1.0: baseline run |
+| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 149.33 mW | 149.35 mW | 203.32; 203.34 mW | `--only` runs at 6047c83 |
+| power, top's own cells | at most 18.88 mW (B), 18.89 mW (C) | 18.15 mW | 18.17 mW | 23.60; 23.62 mW | as above |
+| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at ec28435 |
+| top setup and hold slack | 0 | +35.0 ps at SS, +5.3 ps at FF | +16.7 ps at SS, +5.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | `--only` runs at 6047c83 |
+| `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.7 ps at SS | met; +16.6 ps | as above |
+| `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +250.3 ps at SS (ECO stage report) | met | as above |
+| flat timing, top and slices | 0 | +32.8 ps setup at SS, +3.3 ps hold at FF | +14.7 ps setup at SS, +3.5 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` at 6047c83 |
+| ECO cells added, removed, resized, moved | at most 1,500 | | 361, 64, 91, 178: 694 (ECO stage report; the frozen check passed) | 778 | ECO stage at 6047c83 |
+| register locations in the ECO | unchanged | | 0 of 14,388 moved | 0 of 15,913 | `make qt_top_eco-checks` at 6047c83 |
+| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at ec28435; `--only` runs at 6047c83 |
+| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at ec28435 |
+| top's own cells at synthesis | 17,000 planned | 34,927 | same netlist | 38,888 | `--only size` at 6047c83 |
+| SLVT share | at most 25% of cells | 3.59% of the slice, 4.85% of the top's own | 5.26% of the top's own | 9.97%, 4.79%; 4.75% | layout targets at 6047c83 |
+| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 28.6/27.3/28.9 ps (SS/TT/FF) | top 28.6/27.7/29.2 ps | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets at 6047c83 |
+| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um; top within 10 um | same | no gates | slice: layout targets at e8f8d7b; top: layout targets at 6047c83 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 20/20 | same RTL and benches | 28/30, 19/20; 28/30, 20/20 | slice: record run at ec28435; top: CI at 7242594 |
+| coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | CI at 7242594 |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at ec28435; top: `--only` runs at 6047c83 |
+| DRC, LVS, routing | clean | slice clean (record run at ec28435); top not run on this RTL (clean in the record run at ec28435, before the last two changes) | not run on this RTL | clean | as named |
+| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks and CI at 6047c83 |
+| equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv`, `make qt_top_eco-checks` at 6047c83 |
+| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs | same RTL | no store | `make parked-store` (CI at 7242594) |
 
 In the runs of some checks alone the slices are loaded with 27.21 mW each,
 the power of the slice's record run, written into a copy of the tops'
 configurations for those runs, because the sign-off command takes a slice's
-power by itself only from a slice run that passed whole on the same GDS.
+power by itself only from a slice run that passed whole on the same GDS. The
+goals check of such a run reports an error for each figure that the run did
+not measure (the bench's rate and latency and the die area), so those runs
+end in SIGNOFF FAIL with every check that they ran passed; the power goals
+themselves passed in them.
 
 Open items (`signoff/pending`, with figures and causes):
 
-* The top's own cells miss their power goal of 80% of 1.0: 24.12 mW against
-  at most 18.88 mW, 102% of 1.0's 23.60 mW. The SRAM gates and the window's
-  payload store cut macro and register power, but the top's own power is
-  mostly data that crosses the die with every entry (the crossbar head and
-  band wires, pipeline registers that load each cycle, the clock trunk),
-  which clock gating cannot stop: all registers without a gate drew 1.90 mW
-  against a gap of 5.21 mW. One attempt of the three that a miss needs before
-  it stands was made.
 * The top's clock skew is within its budget but its cause is not removed.
   The tree is balanced on a wire estimate that misses the detours of its
   trunk routes, so branches whose trunks route longer land late. The tree
@@ -102,13 +102,16 @@ Open items (`signoff/pending`, with figures and causes):
   (`runs/top_clock_skew.rst`, `runs/scan_order.rst`). The clock wire layer
   that the top's clock tree script sets for the estimate has no effect with
   our router, which prices clock wires by the layers they may use; the
-  slice's script sets it too, and was not checked.
-* Release 1.1 needs a record run on the grid fix (`make signoff
-  RECORD=--record` from a clean checkout), then its release run (`make
-  signoff RELEASE=--release`) and `make handoff` on that run's build. Each
-  run takes about four hours. Under the release bars nothing may be open, so
-  while the own-cell goal stays open the release can only go out as not
-  signed off.
+  slice's script sets it too, and was not checked. With the parked store the
+  skew is 28.6 ps at SS and 29.2 ps at FF in revision C, 0.8 ps inside the
+  budget.
+
+Still to do for release 1.1: its record run (`make signoff RECORD=--record`
+from a clean checkout), then its release run (`make signoff
+RELEASE=--release`) and `make handoff` on that run's build. Each run takes
+about four hours. The own-cell power goal, open until the third freeze, is
+met in the runs of some checks alone (18.15 mW against 18.88 mW) and is no
+longer listed as open.
 
 Known weaknesses:
 
@@ -117,13 +120,35 @@ Known weaknesses:
   loop of 12 entries limits it; the sustained workload, spread over four
   slices, is not affected.
 * Replay latency is 16 cycles against the limit of 17, one cycle of margin.
-* The `in_` ports set the top's setup slack (+13.2 ps at SS, `in_data` to
-  the ingress registers, against +30.7 ps in 1.0) and have a narrow window
-  against hold at FF, since the derates take 10% of the clock latency at
-  each end.
-* The top's skew over its registers, 27.2 ps at SS in the layout targets at
-  bd97294, is within 3 ps of its 30 ps budget, and small layout changes move
-  it by a few ps: with the M5 strap pitch halved it was 30.4 ps at FF.
+* The crossbar's lane registers stand beside its head in the logic column,
+  not in the bands as the plan had its transit registers, so their wires
+  cross the die to the slice pins in one cycle. That path sets revision B's
+  setup slack (+35.0 ps at SS into `u_slice1/lane_word[108]`), and the
+  parked store's select into the crossbar head follows it (+32.8 ps in the
+  flow's report).
+* Hold at FF is +5.3 ps in revision B and +5.2 ps in revision C by sign-off,
+  and +3.3 ps in flat timing, against +8.3 ps in 1.0. The worst paths are
+  scan shift paths between the query crossing's answer buffers.
+* The `in_` ports have a narrow window against hold at FF, since the
+  derates take 10% of the clock latency at each end.
+* The top's skew over its registers, 28.6 ps at SS and 29.2 ps at FF in
+  revision C in the layout targets at 6047c83, is within 1 ps of its 30 ps
+  budget, and small layout changes move it by a few ps: with the M5 strap
+  pitch halved it was 30.4 ps at FF before the parked store. The command's
+  own `clock_skew_ns` figure, which no check limits, is 30.6 ps.
+* The own-cell power goal is met by 0.73 mW, while the clock tree alone
+  moved by up to 0.77 mW between builds of one RTL. The build repeats
+  exactly, so the record run will see this figure, but a later layout change
+  can move it past the goal.
+* The parked store is checked by the bench's runs at one seed with its
+  monitor and assertion (`make parked-store`). No committed test fills the
+  store while a command or a reset arrives; the fourth design review ran
+  such cases in its own benches. The sign-off bench runs without assertions.
+* The pin positions within each edge span follow the placement and differ
+  from release 1.0's, so the chip top must take them from 1.1's views.
+* The parked store keeps its hierarchy through synthesis by an attribute in
+  its RTL file, which a synthesis tool that ignores it would flatten, and the
+  store's selects would then cross the west map bank (`runs/top_parked_payload.rst`).
 * The top's drop rests on an assumed bump array (16 um pads at 43.2 um,
   VDD and VSS alternating), which the chip's real bump plan must match.
 * The query reset handshake is covered by simulation, not by a formal proof.
@@ -146,11 +171,12 @@ Known weaknesses:
   counter's clock gate held open (no effect once reset has acted); at the top,
   the expander's pair eligibility (a case that the packed window cannot
   reach), a slice's idle during a counter snapshot (masked by the crossbar;
-  the slice bench catches it) and, since the RTL of 1.1 moved the draw, the
-  held copy of the `replays` counter taking the live count at its last fold
-  step (no replay can reach the counters in the three cycles after a
-  snapshot, which a trial bench confirmed). The slice's own bench does not
-  count at a release.
+  the slice bench catches it). The held copy of the `replays` counter taking
+  the live count at its last fold step survived in the draw of the second
+  freeze (no replay can reach the counters in the three cycles after a
+  snapshot, which a trial bench confirmed); in the draw of the third freeze
+  the command sets it aside. The slice's own bench does not count at a
+  release.
 * The equivalence checker proves the top's netlists with the RTL's x values
   taken as don't care (the egress read past its six slots, which only a
   power-up state reaches, and five if-chains without an else in the query
@@ -172,7 +198,7 @@ Known weaknesses:
 The test command is `make ci`. It runs the project's sign-off checks of
 the function (lock, design, bench and mutants at the top, lock, design and
 bench at the slice, coverage at both), the four-state power-up check, the
-query reset bench, the slice flow through placement with its floorplan and
+query reset bench, the parked store's occupancy check, the slice flow through placement with its floorplan and
 scan checks and the equivalence proof of the placed netlist, and the early
 constraint checks of both levels.
 
