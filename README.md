@@ -144,6 +144,10 @@ Known weaknesses:
   monitor and assertion (`make parked-store`). No committed test fills the
   store while a command or a reset arrives; the fourth design review ran
   such cases in its own benches. The sign-off bench runs without assertions.
+  The store's write enables take the ingress framing's late valid flags into
+  16 clock gate enables; timing is met, but enabling the two candidate
+  entries from their registered free flags alone would take that path off
+  the gates.
 * The pin positions within each edge span follow the placement and differ
   from release 1.0's, so the chip top must take them from 1.1's views.
 * The parked store keeps its hierarchy through synthesis by an attribute in
