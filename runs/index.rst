@@ -326,7 +326,7 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0; 0
      - +5.3; +5.2
      - 0
-     - drop 1.37% VDD, 1.04% VSS; own cells 18.15 and 18.17 mW; DRC, LVS and routing not run
+     - drop 1.37% VDD, 1.04% VSS; own cells 18.15 and 18.17 mW; DRC, LVS and routing clean at both
      - 8,518
 
 Records: Top: occupancy check of the parked store, Top: crossbar lanes loaded by band, Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,

@@ -385,6 +385,8 @@ every layout stage as it is.
    qt_top      PASS slack 36 of 36, electrical 13 of 13, grid 7 of 7, power 4 of 4,
                ir 2 of 2 (VDD 1.37%, VSS 1.04%), clocks 16 of 16;
                goals: power_mw 149.33 and top_cell_power_mw 18.15 pass, 3 errors
+   qt_top      PASS lvs 7 of 7, routing 6 of 6, drc 3 of 3; antenna not applicable
+   qt_top_eco  PASS lvs 7 of 7, routing 6 of 6, drc 3 of 3; antenna not applicable
    qt_top_eco  PASS frozen 4 of 4, slack 36 of 36, electrical 13 of 13, clocks 16 of 16,
                power 4 of 4, ir 2 of 2 (1.37%, 1.04%);
                goals: power_mw 149.35, top_cell_power_mw 18.17 and eco_cells_changed 694 pass, 3 errors
@@ -431,12 +433,15 @@ ECO cells, revision C                        778              822              6
   figure, which no check limits, from 25.5 to 30.6 ps. The latest registers are parked entries, whose gated branches land
   late (run record *Top: item payload parked until the crossbar head*).
 
-Not run on this build: the whole runs of either revision, and with them the
-sign-off bench, gate-level simulation, coverage and mutants (CI ran the
-bench, coverage and mutants on the RTL: top 28 of 30 and 20 of 20 mutants,
-99.8% of lines and 99.6% of branches), DRC, LVS, routing, antennas, the
-constraint checks, levels and the record. The slice is unchanged and was not
-run again; its figures are those of the record run at ec28435.
+Not run on this build: the whole runs of either revision; at both the sign-off
+bench, gate-level simulation, coverage and mutants (CI ran the bench, coverage
+and mutants on the RTL: top 28 of 30 and 20 of 20 mutants, 99.8% of lines and
+99.6% of branches), the constraint checks (sdc, constrained, exceptions),
+corners and parasitics as checks of their own, levels and the record; and at
+revision C the netlist and placement checks that revision B ran (lock, design,
+size, equiv, rtl, structure, crossings, placement, macros, grid, faults). The
+slice is unchanged and was not run again; its figures are those of the record
+run at ec28435.
 
 Not checked here
 ----------------

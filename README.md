@@ -77,7 +77,7 @@ slice and 203.32 mW the whole block.
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 20/20 | same RTL and benches | 28/30, 19/20; 28/30, 20/20 | slice: record run at ec28435; top: CI at 7242594 |
 | coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | CI at 7242594 |
 | static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at ec28435; top: `--only` runs at 6047c83 |
-| DRC, LVS, routing | clean | slice clean (record run at ec28435); top not run on this RTL (clean in the record run at ec28435, before the last two changes) | not run on this RTL | clean | as named |
+| DRC, LVS, routing | clean | slice clean (record run at ec28435); top clean | clean | clean | slice: record run at ec28435; tops: `--only drc,lvs,routing,antenna` at 6047c83 |
 | scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks and CI at 6047c83 |
 | equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv`, `make qt_top_eco-checks` at 6047c83 |
 | parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs | same RTL | no store | `make parked-store` (CI at 7242594) |
