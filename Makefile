@@ -316,6 +316,35 @@ parked-store:
 	[ $$status -eq 0 ] && echo "parked store: PASS" || echo "parked store: FAIL"; \
 	exit $$status
 
+# PARKED STORE FULL
+# The directed bench of commands and resets that meet a full parked store,
+# each case at each seed, with the RTL's assertions on. A run passes only on
+# exit 0, a last verdict of BENCH PASS, no ERROR line and a summary with no
+# error, because a crash or a bench stopped early leaves no summary.
+PARKED_FULL_CASES := commands reset_full reset_draining qrst_full
+PARKED_FULL_SEEDS := 1 2
+.PHONY: parked-full
+parked-full:
+	@mkdir -p $(BUILD_ROOT)/parked_full
+	@status=0; \
+	for case in $(PARKED_FULL_CASES); do \
+	    for seed in $(PARKED_FULL_SEEDS); do \
+	        log=$(BUILD_ROOT)/parked_full/$${case}_seed$$seed.log; \
+	        code=0; \
+	        $(SIMULATE) --top qt_parked_full_tb $(call design_files,qt_top) $(wildcard tb/models/*.sv) \
+	            tb/qt_model.sv tests/parked/qt_parked_full_tb.sv +case=$$case +seed=$$seed > $$log 2>&1 || code=$$?; \
+	        grep -h -m 8 "^ERROR" $$log || true; \
+	        verdict=$$(grep -h -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
+	        summary=$$(grep -h "^parked full, case" $$log | tail -n 1); \
+	        echo "$${summary:-parked full, case $$case, seed $$seed: no summary}; $${verdict:-no verdict}, exit $$code"; \
+	        [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	        echo "$$summary" | grep -q "errors 0$$" || status=1; \
+	        ! grep -q "^ERROR" $$log || status=1; \
+	    done; \
+	done; \
+	[ $$status -eq 0 ] && echo "parked store full: PASS" || echo "parked store full: FAIL"; \
+	exit $$status
+
 # CI
 # Every check that runs on a landing; the last line counts the steps.
 .PHONY: ci

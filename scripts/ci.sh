@@ -33,6 +33,7 @@ step slice_bench signoff run signoff/qt_slice.toml --only lock,design,bench -j "
 step xcheck make xcheck
 step query_reset make query-reset
 step parked_store make parked-store
+step parked_full make parked-full
 step top_mutants signoff run signoff/qt_top.toml --only mutants -j "$jobs" --out build/signoff/ci_top_mutants
 
 # COVERAGE
