@@ -408,6 +408,7 @@ module qt_parked_full_tb;
 
   // STIMULUS
   logic [31:0] series [4][4][$];                // [slice][map bank] four series, the third replays
+  logic [31:0] strays [4][$];                   // per slice, series that miss in the map
   int          index_of [logic [31:0]];
   logic [15:0] next_stamp = 16'h0100;
   logic [15:0] next_tag = 16'h0001;
@@ -504,15 +505,18 @@ module qt_parked_full_tb;
   // Each slice gets four series on each map bank, one on each state bank, at
   // rows 0 to 3. Two share a primary bucket, and the third series of that
   // bucket sits in its secondary bucket, so its entries replay. Rows from 8
-  // on are spare indexes for the map writes.
+  // on are spare indexes for the map writes. Two untracked series a map bank
+  // miss, one in its primary bucket and one after a replay.
   function automatic void load_series();
     logic [31:0] base;
     logic [31:0] neighbour;
     logic [31:0] spill;
     logic [31:0] single;
+    logic [31:0] stray;
     int address;
     index_of.delete();
     for (int slice = 0; slice < 4; slice++) begin
+      strays[slice].delete();
       for (int bank = 0; bank < 4; bank++) begin
         series[slice][bank].delete();
         do begin
@@ -533,6 +537,16 @@ module qt_parked_full_tb;
         end while (single == 32'd0 || index_of.exists(single) || address >> 11 != bank
                    || loader.free_slot(address) < 0 || loader.holds_print(address, fingerprint(single)));
         place_series(single, 1024 * slice + 4 * bank + 3, slice, bank);
+        do begin
+          stray = random_word();
+          address = int'(primary_bucket(stray));
+        end while (stray == 32'd0 || index_of.exists(stray) || address >> 11 != bank
+                   || loader.bucket[address][38] || loader.lookup(stray) >= 0);
+        strays[slice].push_back(stray);
+        do begin
+          stray = neighbour_id(base, fingerprint(neighbour));
+        end while (fingerprint(stray) == fingerprint(spill) || loader.lookup(stray) >= 0);
+        strays[slice].push_back(stray);
       end
     end
     send_map_updates();
@@ -686,14 +700,16 @@ module qt_parked_full_tb;
   endfunction
 
   task automatic measure_credit_pairs(int slice);
+    int idle_count;
     wait_stream_sent(2000);
     ready_percent = 0;
+    idle_count = store_count;
     for (int pair = 0; pair < 64; pair++) begin
       send_spaced_pair(slice, pair);
       wait_clk(STALL_GAP_CYCLES);
       // The head frees the entries of the pair that it holds, so the pair
       // behind it shows the stall
-      if (store_count >= 2) begin
+      if (store_count >= idle_count + 2) begin
         pairs_taken[slice] = pair - 1;
         ready_percent = 100;
         wait_drained(20000);
@@ -704,16 +720,18 @@ module qt_parked_full_tb;
   endtask
 
   task automatic use_credits(int slice);
+    int idle_count;
     if (pairs_taken[slice] < 0) begin
       measure_credit_pairs(slice);
     end
     wait_stream_sent(2000);
     ready_percent = 0;
+    idle_count = store_count;
     for (int pair = 0; pair < pairs_taken[slice]; pair++) begin
       send_spaced_pair(slice, pair);
       wait_clk(STALL_GAP_CYCLES);
     end
-    if (store_count != 0) begin
+    if (store_count != idle_count) begin
       fail($sformatf("slice %0d took only part of its %0d spaced pairs", slice, pairs_taken[slice]));
     end
   endtask
@@ -768,7 +786,7 @@ module qt_parked_full_tb;
       BIND: send_bind(index_of[cleared], cleared);
       default: send_counter_read();
     endcase
-    ids = '{moved, cleared};
+    ids = '{moved, strays[index_of[moved] >> 10][random_below(8)], cleared};
     send_quote(ids);
   endfunction
 
