@@ -141,9 +141,12 @@ Known weaknesses:
   exactly, so the record run will see this figure, but a later layout change
   can move it past the goal.
 * The parked store is checked by the bench's runs at one seed with its
-  monitor and assertion (`make parked-store`). No committed test fills the
-  store while a command or a reset arrives; the fourth design review ran
-  such cases in its own benches. The sign-off bench runs without assertions.
+  monitor and assertion (`make parked-store`), and filled to 16 entries
+  against each command kind, `rst_n` and `qrst_n` by a directed bench at two
+  seeds (`make parked-full`). No command can go while 15 or more entries
+  are busy, so a command's release on a full store is never exercised
+  (run record *Top: occupancy check of the parked store*, section *Full
+  store: commands and resets*). The sign-off bench runs without assertions.
   The store's write enables take the ingress framing's late valid flags into
   16 clock gate enables; timing is met, but enabling the two candidate
   entries from their registered free flags alone would take that path off
@@ -202,7 +205,8 @@ Known weaknesses:
 The test command is `make ci`. It runs the project's sign-off checks of
 the function (lock, design, bench and mutants at the top, lock, design and
 bench at the slice, coverage at both), the four-state power-up check, the
-query reset bench, the parked store's occupancy check, the slice flow through placement with its floorplan and
+query reset bench, the parked store's occupancy check and its full-store
+bench, the slice flow through placement with its floorplan and
 scan checks and the equivalence proof of the placed netlist, and the early
 constraint checks of both levels.
 
@@ -230,6 +234,7 @@ Other targets:
 | `make xcheck` | four-state power-up check of `qt_top` |
 | `make query-reset` | the query reset bench at three `qclk` phases |
 | `make parked-store` | the bench with a monitor of the parked store's occupancy, assertions on |
+| `make parked-full` | the directed bench of commands and resets that meet a full parked store |
 | `make handoff` | hand-off views of revisions B and C |
 
 Every stage is redone only when the content of its inputs changes. Results go
