@@ -297,7 +297,6 @@ module qt_parked_full_tb;
   // flight. Queries accepted before a qrst_n pulse are owed nothing once the
   // query side has closed.
   int query_words [$];
-  int queries_taken = 0;
   int answers_checked = 0;
   int qrst_edges = 0;
   bit qrst_closing = 1'b0;
@@ -323,7 +322,6 @@ module qt_parked_full_tb;
     end
     if (q_req_valid && q_req_ready) begin
       model.take_query(int'(q_req_index));
-      queries_taken++;
     end
     if (q_resp_valid && q_resp_ready && !qrst_closing) begin
       problem = model.check_answer(int'(q_resp_index), q_resp_data, $realtime);
