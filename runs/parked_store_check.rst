@@ -255,9 +255,11 @@ leaves reset, then as a leak after the next drain:
    parked full, case reset_full, seed 1: 3 of 8 trials full, most busy 16 of 16, ...
    parked store full: FAIL
 
-A sign-off fault entry for the patch would run ``make parked-full`` and look
-for ``parked store not empty after reset``. The top's sign-off configuration
-does not have one yet. We also ran the bench on three scratch faults that
+Both tops' sign-off configurations plant the patch as the fault
+``parked_reset_keeps_entry``, which runs ``make parked-full`` and looks for
+``parked store not empty after reset``. ``signoff run --only faults`` passed
+all three faults of ``qt_top`` in 19 s and of ``qt_top_eco`` in 22 s at
+629a487. We also ran the bench on three scratch faults that
 were not kept: an egress whose valid flag survives a short reset (``out_valid
 high after rst_n with nothing owed``), a lost release of a lane 1 miss
 (``parked store entries still busy with traffic idle``), and a map write
