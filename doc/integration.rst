@@ -278,16 +278,16 @@ the top.
 ======== ====== ====================== ========================================
 level    share  drop, VDD and VSS      run
 ======== ====== ====================== ========================================
-slice    1%     0.190% and 0.290%      record run of release 1.1 at ec28435
-top      2%     1.374% and 1.038%      drop alone on the layout of 6047c83
-block    3%     1.564% and 1.328%      sum of the two rows, an upper bound
+slice    1%     0.190% and 0.290%      record run of release 1.1 at f6a5e72
+top      2%     1.373% and 1.038%      record run of release 1.1 at f6a5e72
+block    3%     1.563% and 1.328%      sum of the two rows, an upper bound
 ======== ====== ====================== ========================================
 
 These figures are of release 1.1 over the steady window of the sustained
 workload, which is not released yet; release 1.0 read 0.224% and 0.218% in
 the slice and 1.294% and 1.173% at the top, over the whole workload run. The
-top's analysis loads each slice with its whole power (27.21 mW, the slice's
-power in its record run), so the top's figure covers the slice current
+top's analysis loads each slice with its whole power (26.81 mW, the slice's
+power in the same run), so the top's figure covers the slice current
 through the M7 to M9 grid. The worst points of the top lie at mid-height in
 the logic column between the map banks, where the crossbar's head and lane
 registers stand.
@@ -304,7 +304,7 @@ therefore rest on that view and are estimates:
   in every model that contains such a path
 * the SRAM power, which is taken as 5 mW for each 256x128 and 4 mW for each
   2048x39 macro (96 mW for the 20 macros), and with it the power of
-  149.3 mW for the block and 27.21 mW for a slice over the steady window of
+  147.7 mW for the block and 26.81 mW for a slice over the steady window of
   release 1.1 (1.0 gave 184.1 mW and 35.48 mW, averaged over the whole
   workload run), and the saving of the SRAM clock gates, which rests on the
   view charging clock energy on every edge

@@ -593,16 +593,16 @@ worst points need not lie over each other.
 ======= ======= ================= ================= ===========================
 rail    level   share             drop              run
 ======= ======= ================= ================= ===========================
-VDD     slice   1%                0.190%            record run, ec28435
-VDD     top     2%                1.374%            drop alone, 6047c83
-VDD     block   3%                1.564%            sum
-VSS     slice   1%                0.290%            record run, ec28435
-VSS     top     2%                1.038%            drop alone, 6047c83
+VDD     slice   1%                0.190%            record run, f6a5e72
+VDD     top     2%                1.373%            record run, f6a5e72
+VDD     block   3%                1.563%            sum
+VSS     slice   1%                0.290%            record run, f6a5e72
+VSS     top     2%                1.038%            record run, f6a5e72
 VSS     block   3%                1.328%            sum
 ======= ======= ================= ================= ===========================
 
 The figures are over the steady window of the sustained workload, with each
-slice loaded at its own 27.21 mW (records in ``runs/``). Release 1.0 read
+slice loaded at its own 26.81 mW (records in ``runs/``). Release 1.0 read
 1.518% and 1.391% for the block over the whole workload run. A row of cells
 that starts at a map bank's halo has its first M5 strap up to one pitch
 away, and its rails then carry the current of its end cells that far, so a

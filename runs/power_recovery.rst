@@ -443,20 +443,69 @@ size, equiv, rtl, structure, crossings, placement, macros, grid, faults). The
 slice is unchanged and was not run again; its figures are those of the record
 run at ec28435.
 
+Record run at commit f6a5e72
+----------------------------
+
+``make signoff SIGNOFF_JOBS=12 RECORD=--record`` ran on a clean checkout of
+commit f6a5e72 (RTL of 9a5ec8b, flow of 6047c83) with an empty build folder,
+from 10:18 to 14:12 UTC, with only light work beside it. Its layouts, netlists
+and parasitics equal those of the build of 6047c83 file for file (DEF, SPEF,
+netlists and slice views compared; the GDS files differ only in their
+time stamps), and it renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS qt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qt_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS qt_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+   qt_top      goals: power_mw 147.74 (at most 172.82), top_cell_power_mw 18.15 (at most 18.88)
+   qt_top_eco  goals: power_mw 147.77 (at most 172.84), eco_cells_changed 694 (at most 1500)
+   qt_top      drop/VDD 1.3731 % (at most 2), 9.61 mV at clkbuf_leaf_1_u_xbar__0640_
+   qt_slice    drop/VDD 0.18971 %, drop/VSS 0.29043 % (at most 1)
+   flat timing fast func: setup WNS 168.3 ps, hold WNS 3.3 ps (revision B; 3.5 ps in revision C)
+   register locations: PASS, 14388 registers, clock gates and macros compared, 0 differ
+   layout check: all pass; clock target: all pass at every corner; scan shift: PASS; xcheck: PASS
+
+================================ ============ ============ ============
+figure, steady window (mW)       slice        top, B       top, C
+================================ ============ ============ ============
+macro                            22.54        129.59       129.59
+clock                            0.97         4.75         4.76
+sequential                       1.60         6.07         6.07
+combinational                    1.70         7.33         7.34
+total                            26.81        147.74       147.77
+top's own cells                                18.15        18.17
+share of 1.0 (goal 85%)          71.1%        72.7%        72.7%
+own cells' share (goal 80%)                   76.9%        76.9%
+================================ ============ ============ ============
+
+* Each top loads every slice with the slice's own power from the same run,
+  as the measurement asks, not with a typed figure. The slice draws 26.81 mW
+  against 27.21 mW in the record run at ec28435 with the same layout,
+  because its activity comes from the top's bench, whose traffic into the
+  slices moved with the third freeze. The block's power fell by 1.59 mW to
+  147.74 mW from the runs of some checks alone, all of it in the slices.
+* The top's own cells, slack, drop, skew, flat timing and ECO counts equal
+  the figures of *Checks of the third freeze* above, since the layouts are
+  the same.
+* The sign-off faults were the two of that commit (``query_release_early``,
+  ``parked_room_one_entry``). The third, ``parked_reset_keeps_entry``, came
+  later (629a487) and was caught in runs of the faults check alone at both
+  tops.
+
 Not checked here
 ----------------
 
-* No whole run of the third freeze has been made. The figures of this
-  release come from its record run, which is still to be made, not from the
-  stage reports and runs of some checks alone above.
+* The release run, which holds every figure to the record, has not been
+  made yet, nor ``make handoff`` of release 1.1.
 * The own-cell goal is met by 0.73 mW in revision B, while the clock tree
-  alone moved by up to 0.77 mW between builds of one RTL. The record run
-  repeats this build exactly (the layouts were the same at four and six
-  threads), so its figure will be this one, but a later layout change can
-  move it past the goal.
+  alone moved by up to 0.77 mW between builds of one RTL. The build repeats
+  exactly (the record run's layouts equal those of 6047c83), but a later
+  layout change can move it past the goal.
 * The parked store's occupancy figures come from the bench's runs at one
-  seed (``make parked-store``). No test fills the store while a command or a
-  reset arrives, beyond the directed runs of the fourth design review.
+  seed (``make parked-store``). The directed bench of ``make parked-full``
+  fills it against commands and resets at two seeds; the release of an entry
+  by a command on a full store cannot occur and is not exercised.
 * Power and drop rest on the kit's typical-only SRAM views and on the 5 mW
   and 4 mW that the specification assigns, so they are estimates.
 * No glitch power: the activity comes from a run without cell delays.

@@ -30,24 +30,23 @@ release run at c57d538, SIGNOFF PASS under the release bars at `qt_slice`,
 `qt_top` and `qt_top_eco`, with every own check passed
 (`runs/release_signoff.rst`). Its RTL was frozen at 2b4f7df.
 
-**Release 1.1**, the power release, is not signed off and not released. It
-gates each SRAM's clock by its access, parks each entry's word and stamp in
-the expander until the crossbar head takes them, loads each lane register of
-the crossbar only for its own band and stands those registers beside the
-head, and judges power over the bench's steady window. Its RTL is frozen at
-9a5ec8b (`runs/power_recovery.rst`). The figures of this RTL below come from
-the build of 6047c83, whose layouts the later commits leave as they are:
-sign-off runs of some checks alone (`--only`) and the project's own checks.
-No whole run of this RTL has been made yet. Its record run and its release
-run, each `make signoff` from a clean checkout of about four hours, and
-`make handoff` are still to come.
+**Release 1.1**, the power release, passes its record run and is not
+released yet. It gates each SRAM's clock by its access, parks each entry's
+word and stamp in the expander until the crossbar head takes them, loads
+each lane register of the crossbar only for its own band and stands those
+registers beside the head, and judges power over the bench's steady window.
+Its RTL is frozen at 9a5ec8b (`runs/power_recovery.rst`). The record run,
+`make signoff SIGNOFF_JOBS=12 RECORD=--record` on a clean checkout of
+f6a5e72 with an empty build folder, gave SIGNOFF PASS at `qt_slice`, `qt_top`
+and `qt_top_eco`, and every own check that it runs passed. Its figures below
+and in `runs/signoff.csv` come from that run, and the later commits add a
+test and a sign-off fault and change no design or layout file. The release
+run (`make signoff RELEASE=--release` from a clean checkout, about four
+hours) and `make handoff` are still to come, so 1.1 is not released.
 
-A record run of the design before the last two changes, `make signoff
-SIGNOFF_JOBS=11 RECORD=--record` on a clean checkout of ec28435, gave SIGNOFF
-PASS at `qt_slice` and SIGNOFF OPEN at `qt_top`, where only the own-cell power
-goal was open. It was stopped before revision C once the two changes met that
-goal, and none of its records were kept. `runs/signoff.csv` still holds the
-record of release 1.0.
+An earlier record run, of the design before the last two RTL changes
+(ec28435), passed at `qt_slice` and left only the top's own-cell power goal
+open; it was stopped before revision C and none of its records were kept.
 
 The power figures of 1.0 were the average of the whole workload run, with
 the reset sweep, the map load and the ramp, not the power at the sustained
@@ -58,38 +57,34 @@ slice and 203.32 mW the whole block.
 |---|---|---|---|---|---|
 | sustained updates per cycle | at least 1.5 | 1.731 | same RTL | 1.731 | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | 16 | bench run `latency` |
-| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 27.21 mW | same slice | 37.72 mW | record run at ec28435; 1.0: baseline run |
-| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 149.33 mW | 149.35 mW | 203.32; 203.34 mW | `--only` runs at 6047c83 |
+| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 26.81 mW | same slice | 37.72 mW | record run at f6a5e72; 1.0: baseline run |
+| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 147.74 mW | 147.77 mW | 203.32; 203.34 mW | record run at f6a5e72 |
 | power, top's own cells | at most 18.88 mW (B), 18.89 mW (C) | 18.15 mW | 18.17 mW | 23.60; 23.62 mW | as above |
-| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at ec28435 |
-| top setup and hold slack | 0 | +35.0 ps at SS, +5.3 ps at FF | +16.7 ps at SS, +5.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | `--only` runs at 6047c83 |
+| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at f6a5e72 |
+| top setup and hold slack | 0 | +35.0 ps at SS, +5.3 ps at FF | +16.7 ps at SS, +5.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | record run at f6a5e72 |
 | `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.7 ps at SS | met; +16.6 ps | as above |
 | `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +250.3 ps at SS (ECO stage report) | met | as above |
-| flat timing, top and slices | 0 | +32.8 ps setup at SS, +3.3 ps hold at FF | +14.7 ps setup at SS, +3.5 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` at 6047c83 |
-| ECO cells added, removed, resized, moved | at most 1,500 | | 361, 64, 91, 178: 694 (ECO stage report; the frozen check passed) | 778 | ECO stage at 6047c83 |
-| register locations in the ECO | unchanged | | 0 of 14,388 moved | 0 of 15,913 | `make qt_top_eco-checks` at 6047c83 |
-| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at ec28435; `--only` runs at 6047c83 |
-| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at ec28435 |
-| top's own cells at synthesis | 17,000 planned | 34,927 | same netlist | 38,888 | `--only size` at 6047c83 |
-| SLVT share | at most 25% of cells | 3.59% of the slice, 4.85% of the top's own | 5.26% of the top's own | 9.97%, 4.79%; 4.75% | layout targets at 6047c83 |
-| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 28.6/27.3/28.9 ps (SS/TT/FF) | top 28.6/27.7/29.2 ps | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets at 6047c83 |
-| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um; top within 10 um | same | no gates | slice: layout targets at e8f8d7b; top: layout targets at 6047c83 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 20/20 | same RTL and benches | 28/30, 19/20; 28/30, 20/20 | slice: record run at ec28435; top: CI at 7242594 |
-| coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | CI at 7242594 |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | slice: record run at ec28435; top: `--only` runs at 6047c83 |
-| DRC, LVS, routing | clean | slice clean (record run at ec28435); top clean | clean | clean | slice: record run at ec28435; tops: `--only drc,lvs,routing,antenna` at 6047c83 |
-| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks and CI at 6047c83 |
-| equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv`, `make qt_top_eco-checks` at 6047c83 |
-| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs | same RTL | no store | `make parked-store` (CI at 7242594) |
+| flat timing, top and slices | 0 | +32.8 ps setup at SS, +3.3 ps hold at FF | +14.7 ps setup at SS, +3.5 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` in the record run at f6a5e72 |
+| ECO cells added, removed, resized, moved | at most 1,500 | | 361, 64, 91, 178: 694 (ECO stage report; the frozen check passed) | 778 | record run at f6a5e72 |
+| register locations in the ECO | unchanged | | 0 of 14,388 moved | 0 of 15,913 | `make qt_top_eco-checks` in the record run at f6a5e72 |
+| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at f6a5e72 |
+| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at f6a5e72 |
+| top's own cells at synthesis | 17,000 planned | 34,927 | same netlist | 38,888 | record run at f6a5e72 |
+| SLVT share | at most 25% of cells | 3.59% of the slice, 4.85% of the top's own | 5.26% of the top's own | 9.97%, 4.79%; 4.75% | layout targets in the record run at f6a5e72 |
+| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 28.6/27.3/28.9 ps (SS/TT/FF) | top 28.6/27.7/29.2 ps | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets in the record run at f6a5e72 |
+| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um; top within 10 um | same | no gates | slice: layout targets at e8f8d7b; both within 10 um in the record run at f6a5e72 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 20/20 | 28/30, 20/20 | 28/30, 19/20; 28/30, 20/20 | record run at f6a5e72 |
+| coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | record run at f6a5e72 |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | record run at f6a5e72 |
+| DRC, LVS, routing | clean | clean at both levels | clean | clean | record run at f6a5e72 |
+| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks in the record run at f6a5e72 |
+| equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv` at 6047c83; `make qt_top_eco-checks` in the record run at f6a5e72 |
+| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs; full store against commands and resets passes | same RTL | no store | `make parked-store`, `make parked-full` (CI at d5a80bc) |
 
-In the runs of some checks alone the slices are loaded with 27.21 mW each,
-the power of the slice's record run, written into a copy of the tops'
-configurations for those runs, because the sign-off command takes a slice's
-power by itself only from a slice run that passed whole on the same GDS. The
-goals check of such a run reports an error for each figure that the run did
-not measure (the bench's rate and latency and the die area), so those runs
-end in SIGNOFF FAIL with every check that they ran passed; the power goals
-themselves passed in them.
+In the record run each top loads every slice with the slice's own power
+from the same run (26.81 mW). The slice's power comes from the top's bench,
+so it moved from 27.21 mW at ec28435 with the traffic of the third freeze,
+with the slice's layout unchanged.
 
 Open items (`signoff/pending`, with figures and causes):
 
@@ -106,12 +101,12 @@ Open items (`signoff/pending`, with figures and causes):
   skew is 28.6 ps at SS and 29.2 ps at FF in revision C, 0.8 ps inside the
   budget.
 
-Still to do for release 1.1: its record run (`make signoff RECORD=--record`
-from a clean checkout), then its release run (`make signoff
-RELEASE=--release`) and `make handoff` on that run's build. Each run takes
-about four hours. The own-cell power goal, open until the third freeze, is
-met in the runs of some checks alone (18.15 mW against 18.88 mW) and is no
-longer listed as open.
+Still to do for release 1.1: its release run (`make signoff
+RELEASE=--release` from a clean checkout, about four hours), which compares
+every figure with the record run's, and `make handoff` on that run's build.
+The own-cell power goal, open until the third freeze, passed in the record
+run (18.15 mW against 18.88 mW in revision B, 18.17 mW against 18.89 mW in
+revision C).
 
 Known weaknesses:
 
@@ -132,14 +127,15 @@ Known weaknesses:
 * The `in_` ports have a narrow window against hold at FF, since the
   derates take 10% of the clock latency at each end.
 * The top's skew over its registers, 28.6 ps at SS and 29.2 ps at FF in
-  revision C in the layout targets at 6047c83, is within 1 ps of its 30 ps
-  budget, and small layout changes move it by a few ps: with the M5 strap
-  pitch halved it was 30.4 ps at FF before the parked store. The command's
-  own `clock_skew_ns` figure, which no check limits, is 30.6 ps.
+  revision C in the layout targets of the record run at f6a5e72, is within
+  1 ps of its 30 ps budget, and small layout changes move it by a few ps:
+  with the M5 strap pitch halved it was 30.4 ps at FF before the parked
+  store. The command's own `clock_skew_ns` figure, which no check limits, is
+  30.6 ps in revision B and 30.9 ps in revision C.
 * The own-cell power goal is met by 0.73 mW, while the clock tree alone
   moved by up to 0.77 mW between builds of one RTL. The build repeats
-  exactly, so the record run will see this figure, but a later layout change
-  can move it past the goal.
+  exactly (the record run's layouts equal those of 6047c83 file for file),
+  but a later layout change can move it past the goal.
 * The parked store is checked by the bench's runs at one seed with its
   monitor and assertion (`make parked-store`), and filled to 16 entries
   against each command kind, `rst_n` and `qrst_n` by a directed bench at two
