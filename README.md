@@ -40,9 +40,10 @@ Its RTL is frozen at 9a5ec8b (`runs/power_recovery.rst`). The record run,
 f6a5e72 with an empty build folder, gave SIGNOFF PASS at `qt_slice`, `qt_top`
 and `qt_top_eco`, and every own check that it runs passed. Its figures below
 and in `runs/signoff.csv` come from that run, and the later commits add a
-test and a sign-off fault and change no design or layout file. The release
-run (`make signoff RELEASE=--release` from a clean checkout, about four
-hours) and `make handoff` are still to come, so 1.1 is not released.
+test, a sign-off fault and records, and change no design or layout file.
+The release run (`make signoff RELEASE=--release` from a clean checkout,
+about four hours) and `make handoff` are still to come, so 1.1 is not
+released.
 
 An earlier record run, of the design before the last two RTL changes
 (ec28435), passed at `qt_slice` and left only the top's own-cell power goal
