@@ -492,6 +492,11 @@ own cells' share (goal 80%)                   76.9%        76.9%
   ``parked_room_one_entry``). The third, ``parked_reset_keeps_entry``, came
   later (629a487) and was caught in runs of the faults check alone at both
   tops.
+* ``make handoff`` on the record run's build wrote 23 files for each
+  revision in 84 s, with each corner's timing view from a session of its own
+  (the fast view's ``out_valid`` arc starts at 318.7 ps, the slow one's at
+  481.0 ps). The hand-off of the release is to be made on the release run's
+  build.
 
 Not checked here
 ----------------

@@ -80,7 +80,7 @@ slice and 203.32 mW the whole block.
 | DRC, LVS, routing | clean | clean at both levels | clean | clean | record run at f6a5e72 |
 | scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks in the record run at f6a5e72 |
 | equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv` at 6047c83; `make qt_top_eco-checks` in the record run at f6a5e72 |
-| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs; full store against commands and resets passes | same RTL | no store | `make parked-store`, `make parked-full` (CI at d5a80bc) |
+| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs; full store against commands and resets passes | same RTL | no store | `make parked-store`, `make parked-full` (CI at a202561) |
 
 In the record run each top loads every slice with the slice's own power
 from the same run (26.81 mW). The slice's power comes from the top's bench,
@@ -205,7 +205,9 @@ bench at the slice, coverage at both), the four-state power-up check, the
 query reset bench, the parked store's occupancy check and its full-store
 bench, the slice flow through placement with its floorplan and
 scan checks and the equivalence proof of the placed netlist, and the early
-constraint checks of both levels.
+constraint checks of both levels. On a clean clone of a202561 with CI=true
+and an empty HOME it passed all 13 steps in 1,029 s at its default job count,
+most of it in the top's mutants (514 s).
 
 `make signoff` builds both levels from the sources to GDS, the top's ECO stage
 included, then revision C by ECO on the base's routed database, and runs the
