@@ -49,14 +49,20 @@ endef
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) BUILD_ROOT=$(BUILD_ROOT) \
     THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-flow_inputs = $(wildcard flow/common/*.tcl) flow/$(1)/config.tcl $(addprefix constraints/$(1)_,drivers.sdc func.sdc shift.sdc)
+
+# Every file that a stage sources is an input of that stage. Besides the
+# project's files, the stages source the kit's wire and track scripts, and the
+# constraints source the sign-off command's SDC helper.
+SOURCED_OUTSIDE := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl /opt/signoff/sdc.tcl
+flow_inputs = $(wildcard flow/common/*.tcl) flow/$(1)/config.tcl $(addprefix constraints/$(1)_,drivers.sdc func.sdc shift.sdc) \
+    $(SOURCED_OUTSIDE)
 
 # SYNTHESIS
 SYNTH_TARGETS := $(addsuffix -synth,$(LEVELS))
 .PHONY: $(SYNTH_TARGETS)
 $(SYNTH_TARGETS): %-synth:
 	$(call run_stage,$*,synth,\
-	    $(call design_files,$*) $(call mode_constraints,$*) $(SYNTH_SCRIPT) tools/tools.mk $($*_MACRO_LIBS),\
+	    $(call design_files,$*) $(call mode_constraints,$*) $(SYNTH_SCRIPT) tools/tools.mk $($*_MACRO_LIBS) $(SOURCED_OUTSIDE),\
 	    env $(call stage_env,$*) RTL_FILES="$(call design_files,$*)" SDC_FILES="$(call mode_constraints,$*)" \
 	        BLACKBOXES="$($*_BLACKBOXES)" MACRO_LIBS="$($*_MACRO_LIBS)" $(SYNTHESIZE))
 
@@ -65,12 +71,15 @@ qt_top-synth: qt_slice-abstract-slow qt_slice-abstract-typical qt_slice-abstract
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own .odb and
-# .def into build/LEVEL. The top's stages live in flow/qt_top.
+# .def into build/LEVEL. The top's stages live in flow/qt_top. LEVEL_STAGE_SOURCES
+# names the files that a stage sources besides the common ones.
+qt_top_floorplan_SOURCES := flow/qt_top/pins.tcl
+qt_top_place_SOURCES := flow/qt_top/pins.tcl
 define layout_stage
 .PHONY: $(addsuffix -$(1),$(LEVELS))
 $(addsuffix -$(1),$(LEVELS)): %-$(1): %-$(2)
 	$$(call run_stage,$$*,$(1),\
-	    $(BUILD_ROOT)/$$*/$(2).md5 flow/$$*/$(1).tcl $$(call flow_inputs,$$*) $$($$*_PHYSICAL_VIEWS),\
+	    $(BUILD_ROOT)/$$*/$(2).md5 flow/$$*/$(1).tcl $$(call flow_inputs,$$*) $$($$*_PHYSICAL_VIEWS) $$($$*_$(1)_SOURCES),\
 	    env $$(call stage_env,$$*) $$(LAYOUT) flow/$$*/$(1).tcl)
 endef
 $(eval $(call layout_stage,floorplan,synth))

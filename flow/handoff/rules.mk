@@ -44,7 +44,7 @@ handoff-$(1)-views: $($(1)_TARGET) qt_slice-abstract
 	done
 	$$(call run_stage,handoff,$(1)_views,\
 	    $($(1)_SOURCE)/eco.odb $($(1)_SOURCE)/eco.spef flow/handoff/rules.mk flow/handoff/views.tcl flow/handoff/pin_access.py \
-	    flow/common/platform.tcl flow/common/constraints.tcl $(addprefix constraints/$($(1)_CONSTRAINTS)_,func.sdc shift.sdc drivers.sdc) \
+	    flow/common/platform.tcl flow/common/constraints.tcl $(addprefix constraints/$($(1)_CONSTRAINTS)_,func.sdc shift.sdc drivers.sdc) $(SOURCED_OUTSIDE) \
 	    $(BUILD_ROOT)/qt_slice/abstract/qt_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/qt_slice/abstract/qt_slice_$(corner).lib),\
 	    ( $(call handoff_session,$(1),timing,CORNER=slow,func) && \
 	      $(call handoff_session,$(1),timing,CORNER=typical,func) && \

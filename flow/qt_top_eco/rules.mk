@@ -15,7 +15,7 @@ eco_revision_step = env $(eco_env) ECO_STEP=$(1) $(2) $(LAYOUT) flow/qt_top_eco/
 qt_top_eco-eco: qt_top-eco
 	$(call run_stage,qt_top_eco,eco,\
 	    $(BUILD_ROOT)/qt_top/eco.md5 flow/qt_top_eco/eco.tcl flow/qt_top/config.tcl $(TOP_VIEWS) \
-	        $(wildcard flow/common/*.tcl) $(wildcard constraints/qt_top_eco_*.sdc),\
+	        $(wildcard flow/common/*.tcl) $(wildcard constraints/qt_top_eco_*.sdc) $(SOURCED_OUTSIDE),\
 	    ( $(call eco_revision_step,slow,CORNER=slow) && $(call eco_revision_step,fast,CORNER=fast) && \
 	      $(call eco_revision_step,edit,CORNERS="slow fast") && $(call eco_revision_step,report,CORNER=slow) && \
 	      $(call eco_revision_step,report,CORNER=typical) && $(call eco_revision_step,report,CORNER=fast) ))
