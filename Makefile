@@ -388,7 +388,7 @@ layout-targets: qt_slice-route qt_slice-abstract qt_top-eco
 	env $(call stage_env,qt_slice) STAGE=final $(LAYOUT) scripts/check_slice_layout.tcl > $$log 2>&1 || status=1; \
 	grep -h "^layout check" $$log || { status=1; tail -n 5 $$log; }; \
 	log=$(BUILD_ROOT)/qt_top/logs/check_layout_final.log; \
-	env $(call stage_env,qt_top) STAGE=eco $(LAYOUT) scripts/check_top_layout.tcl > $$log 2>&1 || status=1; \
+	env $(call stage_env,qt_top) STAGE=eco PIN_REVISION=B $(LAYOUT) scripts/check_top_layout.tcl > $$log 2>&1 || status=1; \
 	grep -h "^layout check" $$log || { status=1; tail -n 5 $$log; }; \
 	for level in $(LEVELS); do \
 	    for corner in $(TARGET_CORNERS); do \

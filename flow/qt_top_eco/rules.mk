@@ -68,7 +68,7 @@ qt_top_eco-flat-timing: qt_top_eco-eco qt_slice-route
 qt_top_eco-layout-targets: qt_top_eco-eco qt_slice-abstract
 	@status=0; \
 	log=$(ECO_DIR)/logs/check_layout.log; \
-	env $(eco_env) STAGE=eco $(LAYOUT) scripts/check_top_layout.tcl > $$log 2>&1 || status=1; \
+	env $(eco_env) STAGE=eco PIN_REVISION=C $(LAYOUT) scripts/check_top_layout.tcl > $$log 2>&1 || status=1; \
 	grep -h "^layout check" $$log || { status=1; tail -n 5 $$log; }; \
 	for corner in $(TARGET_CORNERS); do \
 	    log=$(ECO_DIR)/logs/clock_targets_$$corner.log; \
