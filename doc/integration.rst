@@ -216,7 +216,11 @@ pin        functional shift  insertion delay (SS, TT, FF)           minimum
 * Both resets are active low, asynchronous, and synchronized inside the block.
   They may fall and rise at any time and in either order.
 * Both clocks must run during either reset, because the resets act
-  synchronously and the query crossing leaves reset by a handshake.
+  synchronously and the query crossing leaves reset by a handshake. Outside
+  a reset either clock may run at any frequency up to its rated one, in any
+  ratio to the other, and ``qclk`` may stop while the query port is quiet, as
+  the Conventions of the interface specification say.
+* At power-up ``rst_n`` alone is enough; ``qrst_n`` need not be asserted.
 * After ``rst_n`` rises, the block clears its memories for 2,048 ``clk``
   cycles. ``in_ready`` and ``q_req_ready`` stay low until then.
 * The Resets section of the interface specification gives the effect of each
@@ -333,7 +337,13 @@ its series ID. Such an entry would be dropped and counted in ``alias_drops``.
 Configuration messages are barriers, so they can be sent between quotes at any
 time. Each costs a short stall of the entries behind it. To move an index to a
 new series, write the old series' bucket words without its slot, then bind the
-index to the new series, then write the new series' bucket words. An overflow
+index to the new series, then place the new series as the placement rule says,
+in no slot that comes before the own slot of another tracked series with the
+same fingerprint on that series' probe order, and write its bucket words. The
+loader's condition for an empty map is not enough here: a slot freed in a
+primary bucket can lie before a series with that fingerprint in its secondary
+bucket, which would then lose every update as an alias. If no slot keeps the
+rule, the new series is not tracked until the map is loaded again. An overflow
 bit left set after a series is removed costs only replays.
 
 Status and open items

@@ -11,7 +11,11 @@ Conventions
 -----------
 
 * ``clk`` runs at 888.889 ps (1.125 GHz). ``qclk`` runs at 1250 ps (800 MHz) and
-  is asynchronous to ``clk``.
+  is asynchronous to ``clk``. Either clock may run at any frequency up to its
+  rated one, in any ratio to the other.
+* ``qclk`` may stop, glitch-free, while both resets are high, ``q_req_ready``
+  is high and every accepted query has been answered and taken. The block runs
+  on, and answers queries again once ``qclk`` runs. ``clk`` does not stop.
 * A transfer on a valid/ready interface happens on a rising edge at which both
   valid and ready are high. Valid never waits for ready. Once valid is high, the
   data stays stable until the transfer.
@@ -43,9 +47,10 @@ reset of either domain can load these registers.
    * - ``record_reply``
      - low
    * - ``record_data``
-     - keeps its value through every cycle in which the slice has no record
-       credit and every cycle in which ``idle`` is high. In other cycles it can
-       change (it can show the fields of an update that sends no record)
+     - is loaded only at the edge that ends a cycle in which the slice holds a
+       record credit and ``idle`` is low, and keeps its value through every
+       other cycle. A load can show the fields of an update that sends no
+       record
    * - ``answer_index``, ``answer_data``
      - keep the last answer until the next one
 
@@ -207,7 +212,7 @@ one side of the channel.
    * - ``reset``
      - in
      - 1
-     - synchronous reset, active high, from a top register
+     - synchronous reset, active high, from a top register; one cycle at least
    * - ``lane_valid``
      - in
      - 2
@@ -245,7 +250,7 @@ one side of the channel.
      - 126
      - bits ``[125:0]`` of a change record or reply word; the egress adds the
        slice number as bits ``[127:126]`` of a record and as the source of a
-       reply word
+       reply word, whose bits ``[125:124]`` are 0 at this port
    * - ``record_credit``
      - in
      - 1
@@ -261,7 +266,8 @@ one side of the channel.
    * - ``answer_valid``
      - out
      - 1
-     - query answer, never held back
+     - query answer, never held back, at most 15 cycles after its query (Slice
+       flow control)
    * - ``answer_index``
      - out
      - 10
@@ -273,7 +279,10 @@ one side of the channel.
    * - ``snapshot``
      - in
      - 1
-     - take a counter snapshot and send the two reply words
+     - take a counter snapshot and send the two reply words, word 0 first. The
+       top raises it for one cycle, only in a cycle in which ``idle`` is high
+       and no lane is valid; lanes may follow from the next cycle, and queries
+       may come in any cycle
    * - ``snapshot_tag``
      - in
      - 16
@@ -282,7 +291,8 @@ one side of the channel.
      - out
      - 1
      - no operation, record or reply word is left in the slice (see Idle
-       and record timing)
+       and record timing); high from the second cycle of ``reset`` to the
+       first cycle after it
    * - ``init_done``
      - out
      - 1
@@ -311,6 +321,12 @@ Slice flow control:
   incremented by ``record_credit``.
 * The top sends a slice at most four queries that are not yet answered, and has
   room for every answer, so ``answer_valid`` has no ready.
+* A query's answer shows on ``answer_valid`` at most 15 cycles after its
+  ``query_valid``, and at most 6 when no query waits ahead of it. Only the
+  oldest query holds its state bank: it waits at most three cycles for the
+  write-backs already scheduled there, and its read takes three more. A later
+  query holds its bank only once it is the oldest, so its answer can include
+  updates that reached the slice after it.
 * Lane 0 carries the older operation. When both lanes are valid the slice
   enqueues lane 0 first.
 * ``lane_bind``, ``lane_index``, ``lane_stamp`` and ``lane_word`` of lane k
@@ -546,14 +562,22 @@ Placement rule
 ~~~~~~~~~~~~~~
 
 The host computes the map contents and writes them by map write. The block does
-not check them. The rule, which the reference model's loader implements, is that
-along the probe order of a tracked series (primary slot 0, primary slot 1,
-secondary slot 0, secondary slot 1) its own slot comes first among the valid
-slots that hold its fingerprint. The loader places series in the order given:
+not check them. The rule is that along the probe order of a tracked series
+(primary slot 0, primary slot 1, secondary slot 0, secondary slot 1) its own
+slot comes first among the valid slots that hold its fingerprint. A series is
+placed only where the rule stays true for every tracked series: in no slot that
+comes before the own slot of another tracked series with the same fingerprint,
+on that series' probe order.
+
+The reference model's loader fills an empty map with series in the order given:
 in the primary bucket if a slot is free and no valid slot there holds the same
 fingerprint, else it sets the primary's overflow bit and places the series in
 the secondary bucket under the same condition on both buckets. A series that
-fits neither way is not tracked.
+fits neither way is not tracked. That condition keeps the rule only while no
+series has been taken out of the map. Once a slot has been freed, a series
+placed there can come before the own slot of a series with its fingerprint
+that sits in its secondary bucket, and every update of that series then goes
+to the wrong index and is dropped as an alias.
 
 Slice state
 -----------
@@ -601,7 +625,8 @@ Counters and reply words
 All counters are 32 bits, count from 0 after ``rst_n`` and wrap. A counter read
 sends ten reply words, with ``out_word_reply`` set: two from the top (source 0)
 and two from each slice s (source 1+s). Reply words may be interleaved with
-change records and with each other.
+change records and with each other. Reply words of one source leave in the
+order of their counter reads, word 0 before word 1.
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +713,9 @@ Order of results
      - the reply counts exactly the messages and entries before it in the stream.
        ``queries`` is the count at the moment that the slice takes its snapshot
    * - query against an update of the same index
-     - the answer is one whole state word, either from before or from after any
-       update that is in flight in the slice; never a mix
+     - the answer is the whole state word at one instant between the query's
+       arrival in the slice and its answer, never a mix. It can include an
+       update that reached the slice after the query
    * - query against a bind of the same index
      - as for an update
    * - queries to one slice
@@ -708,13 +734,26 @@ Latency and throughput
   for an entry that finds its index in the primary bucket and 16 for one that
   replays. The requirement is at most 17. The bench measures it as the number of
   ``clk`` edges from the transfer of the entry's beat on ``in_`` to the transfer
-  of its record on ``out_``.
-* Peak rate: two updates a cycle. Entries that all go to one slice, spread
-  evenly over its four state banks and over the map banks in a fixed order,
-  pass without back-pressure on ``in_`` (bench run ``peak_banks``). With
-  irregular bank orders one slice takes about 1.5 updates a cycle, and
-  ``in_ready`` falls. The sustained workload must measure at least 1.5
-  updates a cycle.
+  of its record on ``out_``. The figures hold for an entry alone in the block,
+  and for both entries of one beat when they differ in map bank, slice and
+  state bank.
+* Peak rate: two updates a cycle over the four slices. Updates that all go to
+  one slice and send no change record pass without back-pressure on ``in_``
+  when entry j goes to map bank j mod 2 and to state bank k(j mod 4), for any
+  fixed order k of the four banks (bench run ``peak_banks``). The slice picks
+  only while its six-word record buffer can take a record from every update in
+  its read and merge stages besides the words that it holds, so records that
+  wait for the egress cut the pick to one operation a cycle or stop it, and
+  with change records one slice takes less.
+* One slice alone has no promised rate. With every entry on one slice, each
+  for one of 96 series drawn at random, the bench's run ``latency`` measures
+  1.49 to 1.57 updates a cycle when no entry sends a change record and 1.42
+  to 1.48 when 60% of them do (seeds 1 to 6 in the simulator; sign-off's
+  figure ``slice_updates_per_cycle``, with no change record, is 1.532). The
+  crossbar's credit loop of 12 entries a slice limits it, and ``in_ready``
+  falls.
+* The sustained workload, spread over the four slices, must measure at least
+  1.5 updates a cycle.
 
 Stage plan (cycle at whose end the entry is registered):
 
@@ -801,10 +840,51 @@ The query FIFOs leave and enter reset by a handshake between the two domains.
 * A reset request is held by the controller until the handshake has finished,
   so a reset of the minimum length has the whole effect. The minimum lengths
   above cover the two-register reset synchronizers with one cycle of margin.
-* From ``rst_n`` falling to ``in_ready`` low takes at most 16 ``clk`` cycles.
-  From ``qrst_n`` falling to ``q_req_ready`` low takes at most 4 ``qclk``
-  cycles, 3 when the reset synchronizer resolves at the first edge. The first query after either reset is accepted once
-  ``q_req_ready`` rises, and the first entry once ``in_ready`` rises.
+* Each step of the handshake is seen by the other side within three cycles of
+  its clock, two when the synchronizer resolves at the first edge, and acted
+  on at the next edge. That gives these bounds at any ratio of the clocks:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - from
+       - to
+       - at most
+     * - ``rst_n`` falling
+       - ``q_req_ready`` and ``q_resp_valid`` low
+       - 4 ``clk`` plus 4 ``qclk`` cycles (3 plus 3 when the synchronizers
+         resolve at the first edge)
+     * - ``rst_n`` falling
+       - ``in_ready`` low
+       - 11 ``clk`` plus 4 ``qclk`` cycles (9 plus 3)
+     * - ``qrst_n`` falling
+       - ``q_req_ready`` and ``q_resp_valid`` low
+       - 4 ``qclk`` cycles (3)
+     * - ``rst_n`` rising, after at least 8 ``clk`` plus 4 ``qclk`` cycles low
+       - ``in_ready`` high
+       - 2,060 ``clk`` cycles
+     * - ``rst_n`` falling, for a shorter pulse
+       - ``in_ready`` high
+       - 2,070 ``clk`` plus 4 ``qclk`` cycles
+     * - ``in_ready`` rising after ``rst_n``
+       - ``q_req_ready`` high
+       - 4 ``clk`` plus 10 ``qclk`` cycles (4 plus 4 at the rated clocks)
+     * - ``qrst_n`` rising, after at least 8 ``qclk`` plus 24 ``clk`` cycles
+         low
+       - ``q_req_ready`` high
+       - 8 ``qclk`` plus 5 ``clk`` cycles
+     * - ``qrst_n`` falling, for a shorter pulse
+       - ``q_req_ready`` high
+       - 16 ``qclk`` plus 32 ``clk`` cycles
+
+  ``in_ready`` stays low for the 2,048 cycles of the sweep. When both resets
+  are used, ``q_req_ready`` rises by the later of their bounds. The first
+  query after either reset is accepted once ``q_req_ready`` rises, and the
+  first entry once ``in_ready`` rises.
+* A query accepted after ``qrst_n`` falls but before ``q_req_ready`` falls may
+  be answered before ``q_resp_valid`` falls, or dropped; it is never answered
+  after the reset.
+* At power-up ``rst_n`` alone is enough; ``qrst_n`` need not be asserted.
 
 Scan and clock gating
 ---------------------

@@ -63,10 +63,11 @@ Ingress
 
 ``qt_ingress`` registers the ``in_`` inputs beside their pins and drives
 ``in_ready`` from a register beside its pin, so no map or window condition
-reaches the pin in the same cycle. A two-beat skid buffer takes the beats that
-the arbiter can still send after ``in_ready`` falls. The framer reads up to two
-words a cycle in stream order, applies the framing rules of the interface and
-hands entries and configuration messages to the issue window.
+reaches the pin in the same cycle. Because ``in_ready`` comes from a register,
+a two-beat skid buffer behind the boundary registers holds the beats
+transferred before the window's room reaches ``in_ready``. The framer reads up
+to two words a cycle in stream order, applies the framing rules of the
+interface and hands entries and configuration messages to the issue window.
 
 Hash
 ~~~~
@@ -280,11 +281,13 @@ the channel.
 * Change detect compares the four fields with the stored ones and sends a
   record when any differs. Records and reply words wait in the record buffer
   for egress credit.
-* A query read ranks below a write-back and above a new pick. While a query
-  waits, the pick leaves its bank alone, so the query reads within a few cycles,
-  once the write-backs already scheduled there are done. A query therefore sees
-  the whole word either before or after an update. Queries are answered in the
-  order received.
+* A query read ranks below a write-back and above a new pick. While the oldest
+  query waits, the pick leaves its bank alone, so it reads once the write-backs
+  already scheduled there are done, within three cycles. A later query holds
+  its bank only once it is the oldest, so its answer can include updates that
+  reached the slice after it. An answer is the whole word at one instant, and
+  comes at most 15 cycles after its query. Queries are answered in the order
+  received.
 * The slice counters (``updates``, ``records``, ``alias_drops``, ``queries``)
   are copied on ``snapshot`` and sent as two reply words.
 
@@ -423,7 +426,7 @@ No epoch bit marks answers to queries sent before a reset. A single bit would
 accept an old answer after two ``qclk`` resets while that query still waits in
 a slice. Instead the ``clk`` side drops all answers while its stop is high and
 does not release until no query is left in a slice. A slice answers a query
-within a few cycles, so the release waits only briefly, and no answer from
+within 15 cycles, so the release waits only briefly, and no answer from
 before a reset can enter the response FIFO after it.
 
 Scan and clock gating
@@ -549,7 +552,7 @@ is kept at low density so that the ECO finds free sites near the ``q_`` nets.
 
 Layers. The slices use M1 to M6, with their supply pins on M6. The top routes
 signals on M1 to M7 and uses M8 and M9 for the supply. Pins on the west and
-east edges are on M4 and M6, pins on the north and south edges on M5 and M7.
+east edges are on M4, pins on the north and south edges on M5.
 The outlines of the slices and of the top are fixed at RTL freeze.
 
 Pins by edge:

@@ -111,10 +111,18 @@ revision C).
 
 Known weaknesses:
 
-* One slice takes about 1.53 updates a cycle when every entry goes to it
-  (bench figure `slice_updates_per_cycle`), not two. The crossbar's credit
-  loop of 12 entries limits it; the sustained workload, spread over four
-  slices, is not affected.
+* One slice alone has no promised rate. When every entry goes to it, each
+  for one of 96 series drawn at random, it takes 1.49 to 1.57 updates a
+  cycle with no change record and 1.42 to 1.48 with 60% of the entries
+  sending one (the bench's run `latency` at seeds 1 to 6 in the simulator;
+  sign-off's figure `slice_updates_per_cycle`, with no change record, is
+  1.532), not two. The crossbar's credit loop of 12 entries limits it; the
+  sustained workload, spread over four slices, is not affected.
+* Some port behaviour that the interface specification states rests on the
+  RTL's structure and not on a bench run: the upper bounds on the ready
+  outputs after a reset (the bench covers the lower ends at the rated clocks
+  only), the latency of both entries of one beat, a stopped `qclk`, and the
+  slice's 15-cycle bound on a query's answer (`runs/interface_bounds.rst`).
 * Replay latency is 16 cycles against the limit of 17, one cycle of margin.
 * The crossbar's lane registers stand beside its head in the logic column,
   not in the bands as the plan had its transit registers, so their wires
