@@ -340,7 +340,7 @@ wires are estimates. Area is the standard-cell area without the macros.
      - clean at all three; power 26.81, 147.74 and 147.77 mW; own cells 18.15 and 18.17 mW
      - 3,117; 8,518; 8,540
 
-Records: Interface: one-slice rate, query answers and reset bounds, Top: occupancy check of the parked store, Top: crossbar lanes loaded by band, Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
+Records: Top: pin edges, macro orientation and keep-outs in the layout check, Interface: one-slice rate, query answers and reset bounds, Top: occupancy check of the parked store, Top: crossbar lanes loaded by band, Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off
 run, Top: first whole sign-off run, Top: slice pin edge, fast clock tree and
 the ECO stage (each in this folder). The slice routing figures are from

@@ -74,6 +74,9 @@ slice and 203.32 mW the whole block.
 | SLVT share | at most 25% of cells | 3.59% of the slice, 4.85% of the top's own | 5.26% of the top's own | 9.97%, 4.79%; 4.75% | layout targets in the record run at f6a5e72 |
 | clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 28.6/27.3/28.9 ps (SS/TT/FF) | top 28.6/27.7/29.2 ps | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets in the record run at f6a5e72 |
 | SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um; top within 10 um | same | no gates | slice: layout targets at e8f8d7b; both within 10 um in the record run at f6a5e72 |
+| top pins on their edges and layers | the specification's table of pins by edge | `in_` 262, clocks and resets 4, `scan_` 25 west on M4; `out_` 262 east on M4; `q_` 156 south on M5 | `q_` 156 north on M5 | not checked | new check on a build of the layout scripts of 24c43db (`runs/top_layout_check.rst`) |
+| map bank and slice orientation | west banks MY, east R0; north slices MX, south R0; pin edges face the logic column and the bands | as planned | same | not checked | new check on a build of the layout scripts of 24c43db (`runs/top_layout_check.rst`) |
+| keep-outs | map banks 2 um; slices 4 um outside, 6 um inner, 3 um at the pins; no row or cell inside | 8 halos as set, none entered | same | not checked | new check on a build of the layout scripts of 24c43db (`runs/top_layout_check.rst`) |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 20/20 | 28/30, 20/20 | 28/30, 19/20; 28/30, 20/20 | record run at f6a5e72 |
 | coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | record run at f6a5e72 |
 | static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | record run at f6a5e72 |
@@ -244,8 +247,8 @@ Other targets:
 | `make parked-full` | the directed bench of commands and resets that meet a full parked store |
 | `make handoff` | hand-off views of revisions B and C |
 
-Every stage is redone only when the content of its inputs changes. Results go
-to `build/`.
+Every stage is redone only when the content of its inputs changes, every
+file that it sources included. Results go to `build/`.
 
 ## Tools
 
