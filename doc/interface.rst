@@ -266,8 +266,7 @@ one side of the channel.
    * - ``answer_valid``
      - out
      - 1
-     - query answer, never held back, at most 15 cycles after its query (Slice
-       flow control)
+     - query answer, never held back (see Slice flow control)
    * - ``answer_index``
      - out
      - 10
@@ -291,8 +290,7 @@ one side of the channel.
      - out
      - 1
      - no operation, record or reply word is left in the slice (see Idle
-       and record timing); high from the second cycle of ``reset`` to the
-       first cycle after it
+       and record timing)
    * - ``init_done``
      - out
      - 1
@@ -341,7 +339,9 @@ entry, and merged two cycles after its pick. An operation that reaches a quiet
 slice in cycle c is picked in c+1 and merged in c+3, and its record shows on
 ``record_valid`` in c+4.
 
-``idle`` is a register. It is high in cycle t exactly when all of these hold:
+``idle`` is a register. It is high from the second cycle of ``reset`` to the
+first cycle after it, and from then on it is high in cycle t exactly when all
+of these hold:
 
 * no lane was valid and ``snapshot`` was low in cycle t-1,
 * every operation sent has come back on ``lane_credit`` in cycle t-4 or
