@@ -44,6 +44,14 @@ as the bench counts them, and ``qrst_n`` falling to ``q_req_ready`` low in at
 most 3 ``qclk`` cycles. The simulator resolves every synchronizer at the first
 edge.
 
+Other clock ratios: ``+test=reset_both`` and ``+test=queries`` at seed 1 with
+``+period_ns=2.0`` and ``5.0``, so that ``qclk`` (1.25 ns) runs faster than
+``clk``, all passed. ``rst_n`` falling to ``in_ready`` low took at most 10 and
+6 ``clk`` cycles, ``rst_n`` rising to ``in_ready`` high at least 2,060, and
+answers came 21 to 57 and 45 to 137 ``qclk`` cycles after their queries. The
+bench's own checks are written for the rated clocks, and no run had ``qclk``
+slower than rated.
+
 Power-up with ``rst_n`` alone: a copy of the four-state check
 (``tb/qt_xcheck_tb.sv``) with ``qrst_n`` held high from time 0, made by
 ``sed -e "s/^        qrst_n = 1'b0;/        qrst_n = 1'b1;/"``, ran on the RTL
