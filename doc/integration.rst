@@ -197,8 +197,8 @@ Clocks and resets
 -----------------
 
 The clock insertion delay is the mean arrival at the block's registers, from
-the layout target checks on the build of commit 6047c83 (release 1.1, not yet
-released); release 1.0 had 449, 358 and 310 ps on ``clk`` and 328, 269 and
+the layout target checks on the build of commit 6047c83, whose layouts
+release 1.1 keeps; release 1.0 had 449, 358 and 310 ps on ``clk`` and 328, 269 and
 239 ps on ``qclk``. The timing models carry it in their arcs.
 
 ========== ========== ====== ====================================== ==========
@@ -288,7 +288,7 @@ block    3%     1.563% and 1.328%      sum of the two rows, an upper bound
 ======== ====== ====================== ========================================
 
 These figures are of release 1.1 over the steady window of the sustained
-workload, which is not released yet; release 1.0 read 0.224% and 0.218% in
+workload, and its release run at 24c43db gave the same; release 1.0 read 0.224% and 0.218% in
 the slice and 1.294% and 1.173% at the top, over the whole workload run. The
 top's analysis loads each slice with its whole power (26.81 mW, the slice's
 power in the same run), so the top's figure covers the slice current
@@ -349,16 +349,15 @@ bit left set after a series is removed costs only replays.
 Status and open items
 ---------------------
 
-Release 1.1 changes the RTL for power (SRAM clock gates, the issue window's
-payload store, the parked payload store and the crossbar's lane registers
-beside its head) and is not released yet: its record run, its release run and
-its hand-off views are still to be made. The views in ``build/handoff`` of
-a build of release 1.0 (commit e3b53bb) are those that the table below
-describes. The port budgets and the outline of 1.1 are those of 1.0, and
+Release 1.1 (commit 24c43db) changes the RTL for power: SRAM clock gates, the
+issue window's payload store, the parked payload store and the crossbar's
+lane registers beside its head. Release 1.2 changes the documents only. The
+views in ``build/handoff`` of a build of release 1.1 or 1.2 are those that the
+table below describes. The port budgets and the outline are those of 1.0, and
 every pin keeps its edge and span. Within a span the pins are ordered by the
-placement of the cells that they serve, so their positions in 1.1 differ from
-those of 1.0 (``in_data[0]``, for example, moved from 254.1 to 139.8 um up the
-west edge), and the chip top must take them from 1.1's views.
+placement of the cells that they serve, so their positions differ from those
+of 1.0 (``in_data[0]``, for example, moved from 254.1 to 139.8 um up the west
+edge), and the chip top must take them from 1.1's views.
 
 
 ========================================= =====================================
@@ -367,31 +366,32 @@ item                                      status
 revision B sign-off                       SIGNOFF PASS at ``qt_slice`` and
                                           ``qt_top`` under the release bars
                                           in ``make signoff`` on a clean
-                                          checkout of commit c57d538, and in
-                                          the record run at commit 38c3225
+                                          checkout of commit 24c43db, and in
+                                          the record run at commit f6a5e72
 revision C sign-off                       SIGNOFF PASS at ``qt_top_eco`` in
                                           the same two runs
 release bars                              passed at all three configurations
                                           in the release run, every recorded
-                                          figure within 2%
+                                          figure equal to the record's
 hand-off views                            built for both revisions by
                                           ``make handoff`` on the build of
                                           the release run, 23 files each
 equivalence checker at the top            both revisions' netlists proved
                                           against the RTL, with its x values
                                           as don't care and the control rule
-                                          off (commit b2f6abe)
-top clock tree skew                       27.2, 23.0 and 22.9 ps at SS, TT and
-                                          FF against the 30 ps budget of the
-                                          specification
+                                          off
+top clock tree skew                       28.6, 27.3 and 28.9 ps at SS, TT and
+                                          FF in revision B, 28.6, 27.7 and
+                                          29.2 ps in revision C, against the
+                                          30 ps budget of the specification
 written SDC                               one reference register for all
                                           corners; it agreed with our own
                                           constraints within 0.3 ps on the
                                           revision B layout of commit 6eaa202
 abstract of the top                       a test chip was routed by hand to
                                           all 709 pins of the revision B
-                                          abstract with our router, without a
-                                          DRC marker; not tried in the chip's
-                                          own flow
+                                          abstract of release 1.0 with our
+                                          router, without a DRC marker; not
+                                          tried in the chip's own flow
 bump sites                                assumed, to be agreed with the chip
 ========================================= =====================================

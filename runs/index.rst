@@ -339,6 +339,16 @@ wires are estimates. Area is the standard-cell area without the macros.
      - 0
      - clean at all three; power 26.81, 147.74 and 147.77 mW; own cells 18.15 and 18.17 mW
      - 3,117; 8,518; 8,540
+   * - Release 1.1, release run: make signoff from a clean checkout, release bars
+     - 24c43db
+     - ``qt_slice``, ``qt_top``, ``qt_top_eco``
+     - sign-off, SIGNOFF PASS at all three
+     - +118.1; +35.0; +16.7
+     - 0; 0; 0
+     - +9.1; +5.3; +5.2
+     - 0
+     - clean at all three; every recorded figure equal to the record run's; new layout check rows pass at both revisions
+     - 3,117; 8,518; 8,540
 
 Records: Top: pin edges, macro orientation and keep-outs in the layout check, Interface: one-slice rate, query answers and reset bounds, Top: occupancy check of the parked store, Top: crossbar lanes loaded by band, Top: item payload parked until the crossbar head, Release 1.1: power at the sustained workload, Top: payload store of the issue window, Query reset: answers held over the handshake, Release 1.0: whole sign-off of both revisions, Top: clock skew, estimated against routed trunk wires, Top: equivalence of the layout netlists, Top: revision C by ECO, Both levels: scan chains ordered by clock leaf, Slice: first placement, Top: first placement, Slice: clock tree,
 routing and scan, Top: clock tree and routing, Slice: first whole sign-off

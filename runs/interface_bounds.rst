@@ -1,5 +1,5 @@
 Interface: one-slice rate, query answers and reset bounds
-========================================================
+=========================================================
 
 The interface specification, the specification, the integration notes and
 the README were corrected where they stated something that the design does

@@ -498,11 +498,46 @@ own cells' share (goal 80%)                   76.9%        76.9%
   481.0 ps). The hand-off of the release is to be made on the release run's
   build.
 
+Release run at commit 24c43db
+-----------------------------
+
+``make signoff SIGNOFF_JOBS=12 RELEASE=--release`` ran on a clean checkout of
+commit 24c43db with an empty build folder from 21:01 UTC. The sign-off command
+had judged all three levels by 02:31; the project's own checks that follow
+were still running when this record was written. Between
+f6a5e72 and 24c43db the sign-off configurations gained the third fault, the
+top's layout check gained its rows for pin edges, macro orientation and
+keep-outs, and every stage's inputs gained the files that it sources; no
+design, constraint or layout script changed. Its layouts, netlists,
+parasitics and slice views equal those of a build of 1a10d29 made just before it
+file for file. The CI ran beside it for its first 35 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS qt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qt_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS qt_top_eco: 32 passed; not applicable: antenna, rebuilt
+   qt_slice    record: 20 of 20 items passed; qt_top record: 22 of 22 items passed; qt_top_eco record: 23 of 23
+   qt_top and qt_top_eco faults: 3 of 3 items passed; levels: 1 of 1 items passed
+   layout targets, revision B and revision C (make layout-targets, make qt_top_eco-layout-targets
+   from the same checkout on this build): layout check: all pass; clock target: all pass at every corner
+
+Every figure that ``runs/signoff.csv`` records came out again, equal to the
+record run's: power 26.81, 147.74 and 147.77 mW, the top's own cells 18.15
+and 18.17 mW, setup +118.1, +35.0 and +16.7 ps at SS, hold +9.1, +5.3 and
++5.2 ps at FF, drop 0.190% and 1.373% on VDD. Under the release bars, where
+the slice's own bench does not count, the slice's mutant draw caught 27 of 30
+and 16 of 20 in control, the top's 28 of 30 and 20 of 20. Coverage was 100%
+of lines and branches at the slice and 99.8% and 99.6% at the top. The
+command's ``clock_skew_ns`` was 30.6 ps at the top.
+
+``make handoff`` then ran from the same checkout on this build and wrote
+23 files for each revision in 2 min 46 s (while revision C's sign-off
+ran), each corner's timing view distinct.
+
 Not checked here
 ----------------
 
-* The release run, which holds every figure to the record, has not been
-  made yet, nor ``make handoff`` of release 1.1.
 * The own-cell goal is met by 0.73 mW in revision B, while the clock tree
   alone moved by up to 0.77 mW between builds of one RTL. The build repeats
   exactly (the record run's layouts equal those of 6047c83), but a later

@@ -71,3 +71,25 @@ fault           check
 revision C      pins FAIL: 156 ``q_`` pins off the north edge
 no revision     the check stops: ``PIN_REVISION must be B or C``
 =============== ============================================================
+
+Release run
+-----------
+
+The release run of 1.1, ``make signoff SIGNOFF_JOBS=12 RELEASE=--release`` on
+a clean checkout of 24c43db with an empty build folder, built layouts equal
+file for file to those of the trial build. From that checkout, on that
+build, ``make layout-targets`` (revision B) and ``make qt_top_eco-layout-targets``
+(revision C) ran while the run's sign-off of revision C was still going, with
+every stage found unchanged, and passed:
+
+.. code-block:: text
+
+   layout check pins         PASS  revision B, in 262 on west M4, out 262 on east M4, q 156 on south M5, clocks 4 on west M4, scan 25 on west M4, in_ span 220.0 um, out_ span 100.0 um, 0 misplaced
+   layout check orientation  PASS  u_map.u_bank0.u_macro MY, u_map.u_bank1.u_macro MY, u_map.u_bank2.u_macro R0, u_map.u_bank3.u_macro R0, u_slice0 MX, u_slice1 MX, u_slice2 R0, u_slice3 R0, 0 wrong
+   layout check keep_outs    PASS  map banks 2.0 um, slices 4.0 um outside, 6.0 um inner, 3.0 um at the pins, 8 halos, 0 faults
+   layout check: all pass
+   layout check pins         PASS  revision C, in 262 on west M4, out 262 on east M4, q 156 on north M5, clocks 4 on west M4, scan 25 on west M4, in_ span 220.0 um, out_ span 100.0 um, 0 misplaced
+   layout check orientation  PASS  (as in revision B)
+   layout check keep_outs    PASS  (as in revision B)
+   layout check: all pass
+   clock target: all pass at every corner, both revisions (skew 28.6/27.3/28.9 ps in B, 28.6/27.7/29.2 ps in C)

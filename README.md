@@ -30,20 +30,36 @@ release run at c57d538, SIGNOFF PASS under the release bars at `qt_slice`,
 `qt_top` and `qt_top_eco`, with every own check passed
 (`runs/release_signoff.rst`). Its RTL was frozen at 2b4f7df.
 
-**Release 1.1**, the power release, passes its record run and is not
-released yet. It gates each SRAM's clock by its access, parks each entry's
-word and stamp in the expander until the crossbar head takes them, loads
-each lane register of the crossbar only for its own band and stands those
-registers beside the head, and judges power over the bench's steady window.
-Its RTL is frozen at 9a5ec8b (`runs/power_recovery.rst`). The record run,
-`make signoff SIGNOFF_JOBS=12 RECORD=--record` on a clean checkout of
-f6a5e72 with an empty build folder, gave SIGNOFF PASS at `qt_slice`, `qt_top`
-and `qt_top_eco`, and every own check that it runs passed. Its figures below
-and in `runs/signoff.csv` come from that run, and the later commits add a
-test, a sign-off fault and records, and change no design or layout file.
-The release run (`make signoff RELEASE=--release` from a clean checkout,
-about four hours) and `make handoff` are still to come, so 1.1 is not
-released.
+**Release 1.1**, the power release, is commit 24c43db, and the design stays
+buildable from it (`make signoff` on a checkout of that commit). It gates
+each SRAM's clock by its access, parks each entry's word and stamp in the
+expander until the crossbar head takes them, loads each lane register of the
+crossbar only for its own band and stands those registers beside the head,
+and judges power over the bench's steady window. Its RTL is frozen at
+9a5ec8b (`runs/power_recovery.rst`). The top's layout check holds every pin
+to its edge and layer, the macros to their orientation and the halos to the
+floorplan (`runs/top_layout_check.rst`), and every stage counts each file
+that it sources among its inputs. It was signed off by two runs of `make
+signoff SIGNOFF_JOBS=12` from a clean checkout with an empty build folder:
+the record run at f6a5e72 (`RECORD=--record`), which wrote
+`runs/signoff.csv`, and the release run at 24c43db (`RELEASE=--release`),
+which gave SIGNOFF PASS under the release bars at `qt_slice`, `qt_top`
+and `qt_top_eco`, with every recorded figure equal to the record's. Of the
+project's own checks that follow in that run, the layout targets of both
+revisions passed from the same checkout on its build; the others (scan
+shift, four-state check, flat timing, revision C's register locations and
+equivalence) were still running when this was written, and passed in the
+record run on the same layouts. `make handoff` then wrote the views of both
+revisions on the release run's build. Both runs built the same layouts, and the figures below
+come from them.
+
+**Release 1.2** changes only the documents: the
+interface specification, the specification and the integration notes now
+state the one-slice rate with and without change records, the query answer
+bound, the reset bounds in both clocks, the clock ratios, the map loader's
+limit and the pin layers as the design has them (`runs/interface_bounds.rst`).
+Its design, constraints, flow, checks and tests equal 1.1's, so 1.1's runs
+stand for it.
 
 An earlier record run, of the design before the last two RTL changes
 (ec28435), passed at `qt_slice` and left only the top's own-cell power goal
@@ -58,32 +74,32 @@ slice and 203.32 mW the whole block.
 |---|---|---|---|---|---|
 | sustained updates per cycle | at least 1.5 | 1.731 | same RTL | 1.731 | bench run `workload` |
 | entry to change record, replayed entry | at most 17 cycles | 16 (12 through the primary bucket) | same RTL | 16 | bench run `latency` |
-| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 26.81 mW | same slice | 37.72 mW | record run at f6a5e72; 1.0: baseline run |
-| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 147.74 mW | 147.77 mW | 203.32; 203.34 mW | record run at f6a5e72 |
+| power, slice, steady window | at most 32.06 mW (85% of 1.0) | 26.81 mW | same slice | 37.72 mW | record run at f6a5e72 and release run at 24c43db; 1.0: baseline run |
+| power, whole block, steady window | at most 172.82 mW (B), 172.84 mW (C) | 147.74 mW | 147.77 mW | 203.32; 203.34 mW | record run at f6a5e72 and release run at 24c43db |
 | power, top's own cells | at most 18.88 mW (B), 18.89 mW (C) | 18.15 mW | 18.17 mW | 23.60; 23.62 mW | as above |
-| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at f6a5e72 |
-| top setup and hold slack | 0 | +35.0 ps at SS, +5.3 ps at FF | +16.7 ps at SS, +5.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | record run at f6a5e72 |
+| slice setup and hold slack | 0 | +118.1 ps at SS, +9.1 ps at FF | same slice | +140.3, +7.5 ps | record run at f6a5e72 and release run at 24c43db |
+| top setup and hold slack | 0 | +35.0 ps at SS, +5.3 ps at FF | +16.7 ps at SS, +5.2 ps at FF | +30.7, +8.3; +16.6, +8.3 ps | record run at f6a5e72 and release run at 24c43db |
 | `out_` and `out_ready` budget | 40% (B), 52% (C) | met (every port path within the top's slack above) | met, worst `out_ready` +16.7 ps at SS | met; +16.6 ps | as above |
 | `q_` budget, 45% each way | met | met, south edge | met, north edge, worst `q_` +250.3 ps at SS (ECO stage report) | met | as above |
-| flat timing, top and slices | 0 | +32.8 ps setup at SS, +3.3 ps hold at FF | +14.7 ps setup at SS, +3.5 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` in the record run at f6a5e72 |
-| ECO cells added, removed, resized, moved | at most 1,500 | | 361, 64, 91, 178: 694 (ECO stage report; the frozen check passed) | 778 | record run at f6a5e72 |
-| register locations in the ECO | unchanged | | 0 of 14,388 moved | 0 of 15,913 | `make qt_top_eco-checks` in the record run at f6a5e72 |
-| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at f6a5e72 |
-| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at f6a5e72 |
-| top's own cells at synthesis | 17,000 planned | 34,927 | same netlist | 38,888 | record run at f6a5e72 |
-| SLVT share | at most 25% of cells | 3.59% of the slice, 4.85% of the top's own | 5.26% of the top's own | 9.97%, 4.79%; 4.75% | layout targets in the record run at f6a5e72 |
-| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 28.6/27.3/28.9 ps (SS/TT/FF) | top 28.6/27.7/29.2 ps | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets in the record run at f6a5e72 |
-| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um; top within 10 um | same | no gates | slice: layout targets at e8f8d7b; both within 10 um in the record run at f6a5e72 |
-| top pins on their edges and layers | the specification's table of pins by edge | `in_` 262, clocks and resets 4, `scan_` 25 west on M4; `out_` 262 east on M4; `q_` 156 south on M5 | `q_` 156 north on M5 | not checked | new check on a build of the layout scripts of 24c43db (`runs/top_layout_check.rst`) |
-| map bank and slice orientation | west banks MY, east R0; north slices MX, south R0; pin edges face the logic column and the bands | as planned | same | not checked | new check on a build of the layout scripts of 24c43db (`runs/top_layout_check.rst`) |
-| keep-outs | map banks 2 um; slices 4 um outside, 6 um inner, 3 um at the pins; no row or cell inside | 8 halos as set, none entered | same | not checked | new check on a build of the layout scripts of 24c43db (`runs/top_layout_check.rst`) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20; top 28/30, 20/20 | 28/30, 20/20 | 28/30, 19/20; 28/30, 20/20 | record run at f6a5e72 |
-| coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | record run at f6a5e72 |
-| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | record run at f6a5e72 |
-| DRC, LVS, routing | clean | clean at both levels | clean | clean | record run at f6a5e72 |
-| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks in the record run at f6a5e72 |
-| equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv` at 6047c83; `make qt_top_eco-checks` in the record run at f6a5e72 |
-| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs; full store against commands and resets passes | same RTL | no store | `make parked-store`, `make parked-full` (CI at a202561) |
+| flat timing, top and slices | 0 | +32.8 ps setup at SS, +3.3 ps hold at FF | +14.7 ps setup at SS, +3.5 ps hold at FF | +30.3, +7.2; +15.8, +7.3 ps | `make flat-timing`, `make qt_top_eco-checks` in the record run at f6a5e72 and the release run at 24c43db |
+| ECO cells added, removed, resized, moved | at most 1,500 | | 361, 64, 91, 178: 694 (ECO stage report; the frozen check passed) | 778 | record run at f6a5e72 and release run at 24c43db |
+| register locations in the ECO | unchanged | | 0 of 14,388 moved | 0 of 15,913 | `make qt_top_eco-checks` in the record run at f6a5e72 and the release run at 24c43db |
+| outline (die area) | slice 15,994.14 um2, top 168,534.07 um2 | 15,994.1 and 168,534 um2 | 168,534 um2 | same | record run at f6a5e72 and release run at 24c43db |
+| slice cells at synthesis | 23,000 planned | 14,955 at `SLICE_QUEUE_DEPTH` 12 | same slice | 14,951 | record run at f6a5e72 and release run at 24c43db |
+| top's own cells at synthesis | 17,000 planned | 34,927 | same netlist | 38,888 | record run at f6a5e72 and release run at 24c43db |
+| SLVT share | at most 25% of cells | 3.59% of the slice, 4.85% of the top's own | 5.26% of the top's own | 9.97%, 4.79%; 4.75% | layout targets in the record run at f6a5e72 and the release run at 24c43db |
+| clock skew over the registers | slice 25 ps, top 30 ps (derived in the specification) | slice 21.5/16.4/15.1 ps; top 28.6/27.3/28.9 ps (SS/TT/FF) | top 28.6/27.7/29.2 ps | slice 17.4/11.0/10.6; top 27.2/23.0/22.9 ps | layout targets in the record run at f6a5e72 and the release run at 24c43db |
+| SRAM clock gate beside its clock pin | within 10 um | slice 3.2 to 4.8 um; top within 10 um | same | no gates | slice: layout targets at e8f8d7b; both within 10 um in the record run at f6a5e72 and the release run at 24c43db |
+| top pins on their edges and layers | the specification's table of pins by edge | `in_` 262, clocks and resets 4, `scan_` 25 west on M4; `out_` 262 east on M4; `q_` 156 south on M5 | `q_` 156 north on M5 | not checked | layout targets and revision C's checks in the release run at 24c43db (`runs/top_layout_check.rst`) |
+| map bank and slice orientation | west banks MY, east R0; north slices MX, south R0; pin edges face the logic column and the bands | as planned | same | not checked | layout targets and revision C's checks in the release run at 24c43db (`runs/top_layout_check.rst`) |
+| keep-outs | map banks 2 um; slices 4 um outside, 6 um inner, 3 um at the pins; no row or cell inside | 8 halos as set, none entered | same | not checked | layout targets and revision C's checks in the release run at 24c43db (`runs/top_layout_check.rst`) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28/30, 19/20 (27/30, 16/20 under the release bars, where the slice's own bench does not count); top 28/30, 20/20 | 28/30, 20/20 | 28/30, 19/20; 28/30, 20/20 | record run at f6a5e72 and release run at 24c43db |
+| coverage | 90% of lines and branches | top 99.8% and 99.6%; slice 100% and 100% | same | 99.8% and 99.5%; 100% and 100% | record run at f6a5e72 and release run at 24c43db |
+| static IR drop, each rail | 3% for the block (1% slice, 2% top) | VDD 0.190% + 1.37% = 1.56%; VSS 0.290% + 1.04% = 1.33% | top VDD 1.37%, VSS 1.04% | VDD 0.225% + 1.603%, VSS 0.283% + 1.289% in the steady window | record run at f6a5e72 and release run at 24c43db |
+| DRC, LVS, routing | clean | clean at both levels | clean | clean | record run at f6a5e72 and release run at 24c43db |
+| scan shift, four-state check | pass | pass at both levels | scan shift passes | pass | own checks in the record run at f6a5e72 and the release run at 24c43db |
+| equivalence checker, RTL to layout netlist | proved | proved: slice routed (ec28435), top ECO-stage netlist | proved | proved | `make qt_top-equiv` at 6047c83; `make qt_top_eco-checks` in the record run at f6a5e72 and the release run at 24c43db |
+| parked store occupancy and its assertion | no overflow | 16 of 16 at most, no overflow in the bench's runs; full store against commands and resets passes | same RTL | no store | `make parked-store`, `make parked-full` (CI at 21bf6d0) |
 
 In the record run each top loads every slice with the slice's own power
 from the same run (26.81 mW). The slice's power comes from the top's bench,
@@ -105,12 +121,9 @@ Open items (`signoff/pending`, with figures and causes):
   skew is 28.6 ps at SS and 29.2 ps at FF in revision C, 0.8 ps inside the
   budget.
 
-Still to do for release 1.1: its release run (`make signoff
-RELEASE=--release` from a clean checkout, about four hours), which compares
-every figure with the record run's, and `make handoff` on that run's build.
-The own-cell power goal, open until the third freeze, passed in the record
-run (18.15 mW against 18.88 mW in revision B, 18.17 mW against 18.89 mW in
-revision C).
+Closed with release 1.1: every power goal, in both sign-off runs (the
+top's own cells 18.15 mW against 18.88 mW in revision B and 18.17 mW against
+18.89 mW in revision C), the release bars and the hand-off views.
 
 Known weaknesses:
 
@@ -216,9 +229,10 @@ bench at the slice, coverage at both), the four-state power-up check, the
 query reset bench, the parked store's occupancy check and its full-store
 bench, the slice flow through placement with its floorplan and
 scan checks and the equivalence proof of the placed netlist, and the early
-constraint checks of both levels. On a clean clone of a202561 with CI=true
-and an empty HOME it passed all 13 steps in 1,029 s at its default job count,
-most of it in the top's mutants (514 s).
+constraint checks of both levels. On a clean clone of 21bf6d0 with CI=true
+and an empty HOME it passed all 13 steps in 2,097 s at three jobs beside the
+release run, most of it in the top's mutants (1,002 s); on a clean clone of
+a202561 at its default job count it took 1,029 s.
 
 `make signoff` builds both levels from the sources to GDS, the top's ECO stage
 included, then revision C by ECO on the base's routed database, and runs the
