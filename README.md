@@ -53,7 +53,7 @@ record run on the same layouts. `make handoff` then wrote the views of both
 revisions on the release run's build. Both runs built the same layouts, and the figures below
 come from them.
 
-**Release 1.2** changes only the documents: the
+**Release 1.2** is commit a4582d2, and changes only the documents: the
 interface specification, the specification and the integration notes now
 state the one-slice rate with and without change records, the query answer
 bound, the reset bounds in both clocks, the clock ratios, the map loader's
