@@ -502,9 +502,9 @@ Release run at commit 24c43db
 -----------------------------
 
 ``make signoff SIGNOFF_JOBS=12 RELEASE=--release`` ran on a clean checkout of
-commit 24c43db with an empty build folder from 21:01 UTC. The sign-off command
-had judged all three levels by 02:31; the project's own checks that follow
-were still running when this record was written. Between
+commit 24c43db with an empty build folder, from 21:01 to 02:35 UTC (334
+minutes, the top's and revision C's sign-off about 150 minutes each), and
+ended with exit 0. Between
 f6a5e72 and 24c43db the sign-off configurations gained the third fault, the
 top's layout check gained its rows for pin edges, macro orientation and
 keep-outs, and every stage's inputs gained the files that it sources; no
@@ -519,8 +519,11 @@ file for file. The CI ran beside it for its first 35 minutes.
    SIGNOFF PASS qt_top_eco: 32 passed; not applicable: antenna, rebuilt
    qt_slice    record: 20 of 20 items passed; qt_top record: 22 of 22 items passed; qt_top_eco record: 23 of 23
    qt_top and qt_top_eco faults: 3 of 3 items passed; levels: 1 of 1 items passed
-   layout targets, revision B and revision C (make layout-targets, make qt_top_eco-layout-targets
-   from the same checkout on this build): layout check: all pass; clock target: all pass at every corner
+   scan shift: PASS (slice, top, revision C); xcheck: PASS
+   flat timing fast func: hold WNS 3.3 ps (revision B), 3.5 ps (revision C); slow func: setup WNS 32.8 and 14.7 ps
+   layout check: all pass (both revisions); clock target: all pass at every corner (both revisions)
+   register locations: PASS, 14388 registers, clock gates and macros compared, 0 differ
+   qt_top_eco equivalence of the revised netlist: proved
 
 Every figure that ``runs/signoff.csv`` records came out again, equal to the
 record run's: power 26.81, 147.74 and 147.77 mW, the top's own cells 18.15

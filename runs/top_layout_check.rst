@@ -80,7 +80,8 @@ a clean checkout of 24c43db with an empty build folder, built layouts equal
 file for file to those of the trial build. From that checkout, on that
 build, ``make layout-targets`` (revision B) and ``make qt_top_eco-layout-targets``
 (revision C) ran while the run's sign-off of revision C was still going, with
-every stage found unchanged, and passed:
+every stage found unchanged, and passed; the run's own layout targets of both
+revisions then passed with the same lines, and the run ended with exit 0:
 
 .. code-block:: text
 

@@ -44,13 +44,12 @@ signoff SIGNOFF_JOBS=12` from a clean checkout with an empty build folder:
 the record run at f6a5e72 (`RECORD=--record`), which wrote
 `runs/signoff.csv`, and the release run at 24c43db (`RELEASE=--release`),
 which gave SIGNOFF PASS under the release bars at `qt_slice`, `qt_top`
-and `qt_top_eco`, with every recorded figure equal to the record's. Of the
-project's own checks that follow in that run, the layout targets of both
-revisions passed from the same checkout on its build; the others (scan
-shift, four-state check, flat timing, revision C's register locations and
-equivalence) were still running when this was written, and passed in the
-record run on the same layouts. `make handoff` then wrote the views of both
-revisions on the release run's build. Both runs built the same layouts, and the figures below
+and `qt_top_eco`, with every recorded figure equal to the record's, and
+every own check passed (scan shift at both levels, the four-state check,
+flat timing, the layout targets with their new rows at both revisions, and
+revision C's register locations and equivalence); it ended with exit 0 after
+334 minutes. `make handoff` then wrote the views of both revisions on the
+release run's build. Both runs built the same layouts, and the figures below
 come from them.
 
 **Release 1.2** is commit a4582d2, and changes only the documents: the
