@@ -351,9 +351,9 @@ Status and open items
 
 Release 1.1 (commit 24c43db) changes the RTL for power: SRAM clock gates, the
 issue window's payload store, the parked payload store and the crossbar's
-lane registers beside its head. Release 1.2 changes the documents only. The
-views in ``build/handoff`` of a build of release 1.1 or 1.2 are those that the
-table below describes. The port budgets and the outline are those of 1.0, and
+lane registers beside its head. Releases 1.2 and 1.3 change the documents
+only. The views in ``build/handoff`` of a build of release 1.1, 1.2 or 1.3 are
+those that the table below describes. The port budgets and the outline are those of 1.0, and
 every pin keeps its edge and span. Within a span the pins are ordered by the
 placement of the cells that they serve, so their positions differ from those
 of 1.0 (``in_data[0]``, for example, moved from 254.1 to 139.8 um up the west

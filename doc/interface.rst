@@ -866,21 +866,36 @@ The query FIFOs leave and enter reset by a handshake between the two domains.
      * - ``rst_n`` falling, for a shorter pulse
        - ``in_ready`` high
        - 2,070 ``clk`` plus 4 ``qclk`` cycles
-     * - ``in_ready`` rising after ``rst_n``
+     * - ``in_ready`` rising after ``rst_n`` alone
        - ``q_req_ready`` high
-       - 4 ``clk`` plus 10 ``qclk`` cycles (4 plus 4 at the rated clocks)
+       - 4 ``clk`` plus 10 ``qclk`` cycles (3 ``clk`` plus 5 ``qclk`` at the
+         rated clocks)
      * - ``qrst_n`` rising, after at least 8 ``qclk`` plus 24 ``clk`` cycles
          low
        - ``q_req_ready`` high
-       - 8 ``qclk`` plus 5 ``clk`` cycles
+       - 10 ``qclk`` plus 4 ``clk`` cycles (8 plus 3)
      * - ``qrst_n`` falling, for a shorter pulse
        - ``q_req_ready`` high
-       - 16 ``qclk`` plus 32 ``clk`` cycles
+       - 18 ``qclk`` plus 28 ``clk`` cycles (16 plus 27)
+     * - ``in_ready`` rising after ``rst_n``, when the resets overlap
+       - last rise of ``q_req_ready``
+       - 12 ``clk`` plus 16 ``qclk`` cycles (10 plus 13), or the bound of the
+         ``qrst_n`` row that applies, whichever is later
 
-  ``in_ready`` stays low for the 2,048 cycles of the sweep. When both resets
-  are used, ``q_req_ready`` rises by the later of their bounds. The first
-  query after either reset is accepted once ``q_req_ready`` rises, and the
-  first entry once ``in_ready`` rises.
+  ``in_ready`` stays low for the 2,048 cycles of the sweep. ``q_req_ready``
+  rises one ``qclk`` cycle after the ``qclk`` side opens, as its register
+  waits for the request FIFO's write half to open.
+
+  The resets overlap when one falls before ``q_req_ready`` has risen after the
+  other. A ``qrst_n`` request that reaches the ``qclk`` side after that side
+  has released for ``rst_n`` (near the start of the sweep) is held until the
+  ``clk`` side releases at the end of the sweep, and then runs a handshake of
+  its own before the port opens. The last row covers it. A ``qrst_n``
+  request that arrives just after the port has opened closes it again within
+  the ``qrst_n`` falling row, so ``q_req_ready`` may be high for a few
+  ``qclk`` cycles before its last rise. The first query after either reset is
+  accepted once ``q_req_ready`` rises, and the first entry once ``in_ready``
+  rises.
 * A query accepted after ``qrst_n`` falls but before ``q_req_ready`` falls may
   be answered before ``q_resp_valid`` falls, or dropped; it is never answered
   after the reset.

@@ -92,15 +92,22 @@ edge. Counting edges that way:
   rises (the bench's runs give 2,060 as it counts, with the synchronizer
   resolving at once); after a shorter one, at most 2,068 ``clk`` plus 4
   ``qclk`` cycles after it fell. The interface states 2,060 and 2,070.
-* ``q_req_ready`` after ``rst_n``: the ``qclk`` side is held stopped while the
-  ``clk`` side resets, then clears and releases within 6 ``qclk`` edges. The
+* ``q_req_ready`` rises one ``qclk`` edge after the ``qclk`` side opens: its
+  register takes the request FIFO's free count, which is zero while the write
+  half is stopped, and the write half follows the registered open level.
+* ``q_req_ready`` after ``rst_n`` alone: the ``qclk`` side is held stopped
+  while the ``clk`` side resets, then clears by the 4th ``qclk`` edge after
+  the ``clk`` side's resetting level falls and releases by the 5th. The
   ``clk`` side releases 2 edges after ``in_ready`` rises (its sweep flag comes
-  through one more register) and lowers its cleared level one edge later; the
-  ``qclk`` side sees that and opens within 4 ``qclk`` edges. That is at most
-  3 ``clk`` plus 4 ``qclk`` cycles after ``in_ready`` rises whenever the
-  ``qclk`` side has released before the sweep ends, as at the rated clocks,
-  and at most 3 ``clk`` plus 10 ``qclk`` cycles at any ratio. The interface
-  states 4 plus 4 and 4 plus 10.
+  through one more register) and lowers its cleared level one edge later.
+  The ``qclk`` side sees that and opens within 4 ``qclk`` edges, and
+  ``q_req_ready`` follows one edge later. That is at most 3 ``clk`` plus 5
+  ``qclk`` cycles after ``in_ready`` rises (3 plus 4 when the synchronizers
+  resolve at once) whenever the ``qclk`` side has released before the sweep
+  ends, as at the rated clocks, and at most 4 ``clk`` plus 10 ``qclk`` cycles
+  (3 plus 8) at any ratio. The interface stated 4 plus 4 at the rated clocks
+  until release 1.3, which the late case exceeds when ``qclk`` is the slower
+  clock.
 * ``qrst_n`` alone: the ``qclk`` side stops within 4 ``qclk`` edges, the
   ``clk`` side stops within 4 ``clk`` edges after and clears one edge later,
   and the ``qclk`` side clears within 4 ``qclk`` edges of the ``clk`` stop.
@@ -108,16 +115,128 @@ edge. Counting edges that way:
   goes out at the latest in the edge that stops that side, is answered within
   15 cycles and dropped two edges later, so within 19 ``clk`` edges. A pulse
   of at least 8 ``qclk`` plus 24 ``clk`` cycles therefore ends with both
-  sides cleared and the ``clk`` side released; then the ``qclk`` side releases
-  within 4 ``qclk`` edges of ``qrst_n`` rising, the ``clk`` side lowers its
-  cleared level within 4 ``clk`` edges, and the ``qclk`` side opens within 4
-  ``qclk`` edges: 8 ``qclk`` plus 4 ``clk`` cycles (the interface states 5).
-  After a shorter pulse every step ends within 16 ``qclk`` plus 28 ``clk``
-  cycles of ``qrst_n`` falling (the interface states 32).
+  sides cleared and the ``clk`` side released. The ``qclk`` side then holds
+  its request until the synchronized request falls (the 2nd or 3rd edge after
+  ``qrst_n`` rises), drops it one edge later and releases at the next, within
+  5 ``qclk`` edges. The ``clk`` side lowers its cleared level within 4 ``clk``
+  edges, the ``qclk`` side opens within 4 ``qclk`` edges and ``q_req_ready``
+  follows one edge later: 10 ``qclk`` plus 4 ``clk`` cycles (8 plus 3). After
+  a shorter pulse the ``qclk`` side releases within 13 ``qclk`` plus 24
+  ``clk`` cycles of ``qrst_n`` falling, and ``q_req_ready`` rises within 18
+  ``qclk`` plus 28 ``clk`` cycles (16 plus 27). Until release 1.3 the
+  interface stated 8 ``qclk`` plus 5 ``clk`` and 16 ``qclk`` plus 32 ``clk``
+  cycles, counting 4 edges for the release and none for ``q_req_ready``.
+* Overlapping resets: the ``qclk`` side never leaves its released state on its
+  own reset, because the ``clk`` side may still act on a stale view of it. A
+  ``qrst_n`` request that arrives while that side is released for ``rst_n``
+  is held until the ``clk`` side releases and lowers its cleared level, 3
+  edges after ``in_ready`` rises. The ``qclk`` side then sees cleared low and
+  returns to normal (4 ``qclk`` edges) and raises its stop on the next edge.
+  The ``clk`` side stops within 4 ``clk`` edges and clears one edge later.
+  The ``qclk`` side clears within 4 ``qclk`` edges of the ``clk`` stop and
+  drops its request one edge later. It releases on the next edge or once it
+  sees the ``clk`` side cleared (4 ``qclk`` edges after that level rises),
+  whichever is later. The
+  ``clk`` side releases when it sees the ``qclk`` side cleared (4 ``clk``
+  edges) and returns to normal when it sees it released (4 ``clk`` edges),
+  the ``qclk`` side opens within 4 ``qclk`` edges, and ``q_req_ready``
+  follows one edge later. The two longest chains take 11 ``clk`` plus 16
+  ``qclk`` and 12 ``clk`` plus 14 ``qclk`` cycles after ``in_ready`` rises
+  (9 plus 13 and 10 plus 11 when the synchronizers resolve at once), and the
+  interface states 12 plus 16 (10 plus 13). If ``qrst_n`` is still low when
+  the ``qclk`` side clears, that side releases 5 ``qclk`` edges after
+  ``qrst_n`` rises, as for ``qrst_n`` alone, and the ``qrst_n`` row bounds
+  the rest. A request that arrives before the ``qclk`` side has released for
+  ``rst_n``, or an ``rst_n`` reset that falls during a ``qrst_n`` handshake,
+  is absorbed by the ``rst_n`` handshake: the ``qclk`` side drops the request
+  one edge after it clears and releases one edge later than it would without
+  it, which stays within the same bound. A request that arrives after the
+  port has opened is a ``qrst_n`` reset alone. Until release 1.3 the
+  interface said that ``q_req_ready`` rises by the later of the two resets'
+  bounds, which leaves out the second handshake.
 
-The bench's runs confirm the lower ends at the rated clocks; the upper ends,
-the cases of unresolved synchronizers and other clock ratios were not
-simulated.
+The bench's runs confirm the lower ends at the rated clocks. The probe of the
+next section measured the bounds on the ready outputs at five clock pairs,
+with the synchronizers resolving at once and late.
+
+Probe of the reset bounds
+-------------------------
+
+For release 1.3 a probe bench, not kept in the tree, drove ``qt_top``'s RTL
+with both streams idle and pulsed the resets in four patterns, 300 points
+each (60 and 120 for the last two), at phases that move from point to point:
+
+* ``rst_n`` low for 4.4 ``clk`` cycles and ``qrst_n`` low for 4.5 ``qclk``
+  cycles (or 40 ``qclk`` plus 100 ``clk`` cycles) at an offset swept from
+  15 ns after ``rst_n`` falls to 2,080 ``clk`` cycles, past the sweep.
+* ``qrst_n`` alone, 4.5 ``qclk`` cycles or 8 ``qclk`` plus 24 ``clk`` cycles
+  long, and 0.211 ns longer at each point.
+* ``rst_n`` alone, 4.4 ``clk`` cycles or 8 ``clk`` plus 4 ``qclk`` cycles long.
+* ``qrst_n`` first, with ``rst_n`` falling at an offset swept over 12
+  ``qclk`` plus 30 ``clk`` cycles after it.
+
+A point ends once both ready outputs have stayed high for 250 cycles of the
+slower clock, and the probe compares the last rise of ``q_req_ready`` with the
+bound that the interface states and with the one that it stated before. Each
+pattern ran in the simulator at five clock pairs, on the RTL as it is (the
+simulator resolves every synchronizer at the first edge) and on a copy with
+one more register in ``qt_sync`` and ``qt_reset_sync``, which gives every
+crossing the timing of a synchronizer that resolves one edge late. The
+design is unchanged since the third freeze (9a5ec8b).
+
+Overlapping resets, ``qrst_n`` falling while the port is closed for
+``rst_n`` (291 to 300 of the 300 points at each pair):
+
+============= ============== ============== ============ ========== ==========
+clock pair    latest last    stated bound   least margin points     points
+              rise after     after          to the rule  past the   past the
+              ``in_ready``   ``in_ready``                rule       earlier
+                                                                    rule
+============= ============== ============== ============ ========== ==========
+889 ps, 1.25  23.5 / 30.4    25.1 / 30.7    1.6 / 3.0    0 / 0      285 / 286
+889 ps, 5     76.5 / 95.5    73.9 / 90.7    7.3 / 10.0   0 / 0      282 / 284
+889 ps, 12.5  184.0 / 195.7  171.4 / 210.7  12.3 / 14.9  0 / 0      275 / 281
+2 ns, 1.25    32.2 / 39.7    36.3 / 44.0    4.0 / 4.3    0 / 0      290 / 289
+10 ns, 1.25   104.7 / 126.0  116.3 / 140.0  11.5 / 14.0  0 / 0      292 / 293
+============= ============== ============== ============ ========== ==========
+
+Times are in ns, resolving at once / late, and the bounds are those of each
+timing. Where the latest rise is past the bound after ``in_ready``,
+``qrst_n`` fell near the end of the sweep and its own row is the later bound,
+so the latest rise and the least margin can come from different points. With
+``qrst_n`` held for 40 ``qclk`` plus 100 ``clk`` cycles the least margin was
+0.9 to 3.6 ns, and with ``rst_n`` falling after ``qrst_n`` it was 17.5 ns or
+more, no point past the rule in either. The earlier rule held for every point
+with ``rst_n`` falling after ``qrst_n``.
+
+``qrst_n`` alone and ``rst_n`` alone, latest seen against the rows as they
+were and as they are (the bounds of the late timing):
+
+====================================== ============ ============== ========== ==========
+row                                    clock pair   latest, at     bound      bound
+                                                    once / late    before 1.3 in 1.3
+====================================== ============ ============== ========== ==========
+``qrst_n`` rising, long pulse          889 ps, 1.25 12.5 / 15.0    14.4       16.1
+``qrst_n`` rising, long pulse          889 ps, 12.5 100.0 / 125.0  104.4      128.6
+``qrst_n`` falling, shorter pulse      889 ps, 5    100.4 / 110.4  108.4      114.9
+``qrst_n`` falling, shorter pulse      889 ps, 12.5 217.4 / 242.4  228.4      249.9
+``in_ready`` rising after ``rst_n``    889 ps, 1.25 7.66 / 8.91    8.56       8.92
+====================================== ============ ============== ========== ==========
+
+Every other row held at every pair in both timings: ``rst_n`` falling to
+``q_req_ready`` low took at most 8.34 ns at the rated clocks against 8.56,
+``rst_n`` falling to ``in_ready`` low 14.2 ns against 14.8, ``qrst_n``
+falling to ``q_req_ready`` low 4.998 ns against 5.0, and ``rst_n`` rising to
+``in_ready`` high 1,829.3 ns against 1,831.1. In the late timing the long
+``qrst_n`` pulse missed the earlier row at 150 of 300 points at the rated
+clocks and at all 300 with ``qclk`` at 12.5 ns, and the shorter pulse missed
+it at 4 of 185 points with ``qclk`` at 5 ns and 41 of 300 at 12.5 ns.
+
+The probe cannot make one synchronizer resolve at the first edge and another
+late in the same point, and it does not place an edge within a register's
+setup time. The bounds rest on the derivation above. In the late timing the
+probe came within 0.01 ns of the bound from ``in_ready`` to ``q_req_ready``
+at the rated clocks, so that chain is reached in full.
 
 Not run
 -------
