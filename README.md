@@ -60,6 +60,14 @@ limit and the pin layers as the design has them (`runs/interface_bounds.rst`).
 Its design, constraints, flow, checks and tests equal 1.1's, so 1.1's runs
 stand for it.
 
+**Release 1.3** is commit 384f9eb, and changes only the documents: the
+interface specification's reset bounds on `q_req_ready` now hold for
+overlapping resets, where a `qrst_n` pulse during the sweep makes the query
+port run a second handshake after it, and three rows that left out an edge
+are corrected (`runs/interface_bounds.rst`, with the derivations and a probe
+of every row at five clock pairs). Like 1.2, its design, constraints, flow,
+checks and tests equal 1.1's, so 1.1's runs stand for it.
+
 An earlier record run, of the design before the last two RTL changes
 (ec28435), passed at `qt_slice` and left only the top's own-cell power goal
 open; it was stopped before revision C and none of its records were kept.
@@ -124,6 +132,11 @@ Closed with release 1.1: every power goal, in both sign-off runs (the
 top's own cells 18.15 mW against 18.88 mW in revision B and 18.17 mW against
 18.89 mW in revision C), the release bars and the hand-off views.
 
+Closed with release 1.3: the interface specification's bounds on
+`q_req_ready` after overlapping resets, after a long or short `qrst_n` pulse
+and after `rst_n` at the rated clocks, each derived from the RTL and within
+the probe's measurements (`runs/interface_bounds.rst`).
+
 Known weaknesses:
 
 * One slice alone has no promised rate. When every entry goes to it, each
@@ -136,8 +149,11 @@ Known weaknesses:
 * Some port behaviour that the interface specification states rests on the
   RTL's structure and not on a bench run: the upper bounds on the ready
   outputs after a reset (the bench covers the lower ends at the rated clocks
-  only), the latency of both entries of one beat, a stopped `qclk`, and the
-  slice's 15-cycle bound on a query's answer (`runs/interface_bounds.rst`).
+  only, and a probe bench outside the tree measured every row at five clock
+  pairs, with the synchronizers resolving at once and one edge late, but not
+  a mix of the two in one run), the latency of both entries of one beat, a
+  stopped `qclk`, and the slice's 15-cycle bound on a query's answer
+  (`runs/interface_bounds.rst`).
 * Replay latency is 16 cycles against the limit of 17, one cycle of margin.
 * The crossbar's lane registers stand beside its head in the logic column,
   not in the bands as the plan had its transit registers, so their wires
